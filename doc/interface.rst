@@ -96,7 +96,9 @@ map_ready is low while any of these hold:
 - the result queue has no room for the records of every tile in flight.
 
 The block takes a tile's 128 beats at one beat every eight cycles at most,
-so that the row engine sees one pixel a cycle.
+so that the row engine sees one pixel a cycle. One beat may wait in a
+buffer, so beat ``b`` is taken no sooner than ``8*(b-1)`` cycles after
+beat 0.
 
 Templates
 ---------
@@ -112,9 +114,10 @@ on the 128th beat, and a mismatch sets ``ERROR.tpl_frame``.
 tpl_ready is high only while all of these hold:
 
 - the core is out of reset, out of memory test mode, and every configuration
-  word has been received since the last core reset,
+  word has been received since the last reset of either domain,
 - no search region is active (``STATUS.region_active`` is 0),
-- no tile is in flight and no record is waiting in the result queue.
+- no tile or template is in flight and no record is waiting in the result
+  queue.
 
 The first beat of a template starts a search region. At that beat the
 block clears ``STATUS.tpl_valid``, sets ``STATUS.region_active`` and copies
@@ -130,7 +133,9 @@ Search regions
 --------------
 
 A region is a rectangle of ``REGION.width`` by ``REGION.height`` tiles,
-taken from the working copy. Tiles are numbered in raster order from 0, with
+taken from the working copy. The region number is 0 for the first template
+after a core reset and advances by one at the first beat of every later
+template, refused or not. Tiles are numbered in raster order from 0, with
 ``tile_x`` and ``tile_y`` their column and row in the region. When the
 region's last tile has been accepted, ``STATUS.tpl_valid`` is cleared, so no
 further tile enters until the next template has been loaded. The region
@@ -258,9 +263,13 @@ acknowledged on the register port at once, and the word is then sent to the
 core by a four-phase request and acknowledge between the clock domains. The
 core takes it into its configuration copy, which a template's first beat
 copies into the region's working copy. A write during a search region
-therefore changes only later regions. STATUS, ERROR events and TILES are
-sent from the core the same way, and a read returns the last value
-received, which may lag the core by about 20 control cycles.
+therefore changes only later regions. A word reaches the core copy at most
+about 20 control cycles after its write is acknowledged, and a template
+whose first beat is taken before that uses the previous value. STATUS,
+ERROR events and TILES are sent from the core the same way, and a read
+returns the last value received, which may lag the core by about 20
+control cycles. An error event that occurs while the control domain is in
+reset is lost.
 
 Resets
 ------
@@ -277,7 +286,8 @@ their reset values, an access in progress is abandoned, and ERROR is
 cleared. When the reset ends, the control domain sends every configuration
 word again, so the core's configuration copy also returns to the reset
 values. The core keeps running: the working copy of an active region is
-unchanged, and tiles, templates and records in flight continue.
+unchanged, and tiles, templates and records in flight continue. Until every
+word has arrived again, ``STATUS.config_done`` reads 0 and tpl_ready is low.
 
 A reset may start in any cycle. The first access after a reset ends may
 start in the first cycle after the release.
@@ -318,15 +328,21 @@ Other values of bist_sel select no macro and read as zero.
 
 When bist_en falls, the macros return to functional use eight cycles later.
 The template spectra are then invalid, so a template must be loaded before
-the next tile.
+the next tile. ``STATUS.bist`` is 1 from the cycle after bist_en is seen
+high until the macros are back in functional use.
 
 Concurrent requests
 -------------------
 
 A template offered while tiles are in flight waits with tpl_ready low until
 the region has ended, the last record has left and the pipeline is empty.
-A register write during a search region changes only later regions. Memory
-test requested in mid-tile abandons the tile at once. A tile offered while a
-template loads waits with map_ready low until the template spectra are
-stored. A read of STATUS, ERROR or TILES during traffic returns a value at
-most about 20 control cycles old.
+A template offered after a refused one waits until the refused template has
+left the engines. A register write during a search region changes only
+later regions. Memory test requested in mid-tile abandons the tile at once,
+and a template being loaded or transformed is abandoned the same way, while
+a record already queued, even one in the middle of its beats, is still
+sent whole. A tile offered while a template loads waits with map_ready low
+until the template spectra are stored. A read of STATUS, ERROR or TILES
+during traffic returns a value at most about 20 control cycles old. A
+reset of one domain during a register access or a crossing leaves the
+other domain's copy equal to a value that was written, never a mixture.

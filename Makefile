@@ -1,0 +1,98 @@
+FFT_WIDTH ?= 16
+OUT := build/flow
+STAMPS := $(OUT)/stamps
+RTL := $(sort $(wildcard rtl/*.v))
+SDC := $(sort $(wildcard constraints/*.sdc))
+MODES := func shift mbist
+EARLY_CONFIG ?= signoff/fncc.toml
+CHECK_DB ?= $(OUT)/detail.odb
+
+OPENROAD := openroad -no_init -exit
+export FLOW_OUT := $(OUT)
+export FFT_WIDTH
+export TMPDIR := /tmp
+
+.PHONY: synth floorplan scan pdn place detail timing timing-detail check-floorplan ci-flow early image clean-flow
+
+# A stage runs again when the content of its inputs changes. Each stamp is named
+# by a digest of its own scripts and the digest of the stage before it.
+digest = $(firstword $(shell { cat $(1); echo '$(2)'; } | sha256sum))
+synth_digest := $(call digest,$(RTL) flow/synth.tcl flow/config.tcl,FFT_WIDTH=$(FFT_WIDTH) $(RTL))
+floorplan_digest := $(call digest,flow/floorplan.tcl,$(synth_digest))
+scan_digest := $(call digest,flow/scan.tcl,$(floorplan_digest))
+pdn_digest := $(call digest,flow/pdn.tcl,$(scan_digest))
+place_digest := $(call digest,flow/place.tcl flow/scan_chains.tcl $(SDC),$(pdn_digest))
+detail_digest := $(call digest,flow/detail.tcl,$(place_digest))
+timing_digest := $(call digest,flow/report.tcl $(SDC),$(place_digest))
+timing_detail_digest := $(call digest,flow/report.tcl $(SDC),$(detail_digest))
+
+# a stamp without its output does not count
+$(if $(wildcard $(OUT)/synth.v),,$(shell rm -f $(STAMPS)/synth.*))
+$(foreach stage,floorplan scan pdn place detail,$(if $(wildcard $(OUT)/$(stage).odb),,$(shell rm -f $(STAMPS)/$(stage).*)))
+
+run = mkdir -p $(STAMPS) $(OUT)/logs $(OUT)/reports && rm -f $(STAMPS)/$(1).* && \
+	{ $(2) > $(OUT)/logs/$(1).log 2>&1 || { tail -n 30 $(OUT)/logs/$(1).log; false; }; } && \
+	touch $(STAMPS)/$(1).$(3)
+
+synth: $(STAMPS)/synth.$(synth_digest)
+$(STAMPS)/synth.$(synth_digest):
+	$(call run,synth,RTL="$(RTL)" yosys -q -c flow/synth.tcl,$(synth_digest))
+	cat $(OUT)/reports/synth_cells.txt
+
+floorplan: $(STAMPS)/floorplan.$(floorplan_digest)
+$(STAMPS)/floorplan.$(floorplan_digest): | $(STAMPS)/synth.$(synth_digest)
+	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl,$(floorplan_digest))
+
+scan: $(STAMPS)/scan.$(scan_digest)
+$(STAMPS)/scan.$(scan_digest): | $(STAMPS)/floorplan.$(floorplan_digest)
+	$(call run,scan,$(OPENROAD) flow/scan.tcl,$(scan_digest))
+
+pdn: $(STAMPS)/pdn.$(pdn_digest)
+$(STAMPS)/pdn.$(pdn_digest): | $(STAMPS)/scan.$(scan_digest)
+	$(call run,pdn,$(OPENROAD) flow/pdn.tcl,$(pdn_digest))
+
+place: $(STAMPS)/place.$(place_digest)
+$(STAMPS)/place.$(place_digest): | $(STAMPS)/pdn.$(pdn_digest)
+	$(call run,place,$(OPENROAD) flow/place.tcl,$(place_digest))
+
+detail: $(STAMPS)/detail.$(detail_digest)
+$(STAMPS)/detail.$(detail_digest): | $(STAMPS)/place.$(place_digest)
+	$(call run,detail,$(OPENROAD) flow/detail.tcl,$(detail_digest))
+
+# setup at the slow corner in every mode, one session at a time
+# The reports fail on an unconstrained endpoint or a constraint that names nothing.
+report = for mode in $(MODES); do \
+	  STAGE=$(1) MODE=$$mode $(OPENROAD) flow/report.tcl > $(OUT)/reports/$(1)_$$mode.txt 2>&1 || exit 1; \
+	  grep -H "worst slack\|^tns" $(OUT)/reports/$(1)_$$mode.txt; \
+	done; \
+	! grep -H "unconstrained endpoints\|WARNING STA-[0-9]*.*not found" $(OUT)/reports/$(1)_*.txt
+
+timing: $(STAMPS)/timing.$(timing_digest)
+$(STAMPS)/timing.$(timing_digest): | $(STAMPS)/place.$(place_digest)
+	mkdir -p $(OUT)/reports && rm -f $(STAMPS)/timing.*
+	$(call report,place)
+	touch $@
+
+timing-detail: $(STAMPS)/timing-detail.$(timing_detail_digest)
+$(STAMPS)/timing-detail.$(timing_detail_digest): | $(STAMPS)/detail.$(detail_digest)
+	mkdir -p $(OUT)/reports && rm -f $(STAMPS)/timing-detail.*
+	$(call report,detail)
+	touch $@
+
+check-floorplan:
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# Global placement leaves cells overlapping, so the floorplan is checked on the
+# legalized database, which takes seconds more.
+ci-flow: timing detail
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(OUT)/detail.odb
+
+early: detail
+	signoff run $(EARLY_CONFIG) --early $(OUT)/detail.odb
+
+image: detail
+	STAGE=detail IMAGE=$(OUT)/reports/detail.png QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
+	  $(OPENROAD) flow/image.tcl
+
+clean-flow:
+	rm -rf $(OUT)

@@ -1,0 +1,78 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, working concrete cases through it. A second
+reading of the plan against the requirements added S1 to S4. Each finding
+below held for the plan, and the plan now carries its fix. The last column
+names the test or run that covers it. Bench runs are named by their
+plusargs (``test=NAME``) and are described in the Verification chapter.
+
+======= ======== ============================================ ============================================ ==========================================
+Finding Severity Failing case                                 Fix                                          Covered by
+======= ======== ============================================ ============================================ ==========================================
+R1      high     The mask pass was fed in bit-reversed order   The column output is written into the map   Exact record compare in every bench run
+                 of ``ky``, so the row engine paired the       spectrum store by the parity of ``kx`` and
+                 wrong inputs and ``S1``, ``S2`` and ``E``     the previous column is read back in natural
+                 were wrong in every tile.                     order.
+R2      high     On a flat bright tile ``n*S2`` and            An offset of 128 is removed before           Word-length analysis; ``test=images``
+                 ``S1**2`` agreed to within 2.4%, so the       squaring, and the square is scaled to the
+                 rounding of ``S1`` moved ``E`` by 16% and     pixel's range.
+                 often made it negative.
+R3      high     With ``c > 0`` and ``E <= 0`` the cross       An offset is scored only when ``c > 0`` and  ``test=images`` (all-zero, constant,
+                 product let noise beat every true peak, and   ``E`` is above the floor, a tile without a   half-shadowed tiles, empty mask)
+                 an all-zero tile or empty mask gave           scored offset is flagged empty, and a
+                 ``E = 0`` everywhere.                         template with too few mask pixels is
+                                                               refused.
+R4      medium   The parabola's neighbours were stored         The energy store keeps ``c`` beside ``E``    Exact compare of the fractions in every
+                 nowhere, and in bit-reversed order the x      and the picker reads the neighbours back     bench run; picker unit bench
+                 neighbours had already passed.                after the pass.
+R5      high     Lock-step slots deadlocked at a region's end  Each pass starts when its input is complete  ``test=one_tile``, ``test=map_gap``,
+                 and a pause over 3,100 cycles pushed a tile   and its output buffer is free.               ``test=workload``
+                 past the latency limit.
+R6      high     With ``res_ready`` low the map port still     A tile is admitted only while the result     ``test=backpressure``
+                 admitted tiles without room for their         queue has room for every record in flight.
+                 records.
+R7      high     A control reset while a configuration         Holding registers have no asynchronous       ``test=reset_core``, ``test=reset_ctrl``
+                 request was up changed the held word under    reset, every word is sent again after
+                 the core's sampling, and a core reset alone   either reset, and a core reset clears the
+                 left stale configuration and half-written     template-valid flag.
+                 template stores.
+R8      high     Memory test or scan shift could be entered    Memory test abandons the datapath first and  ``test=mbist``; scan shift simulation
+                 in mid-tile, and a 0 shifted into a reset     holds the macro enables low around the       through every chain
+                 synchronizer cleared the whole domain.        switch, and the reset synchronizers are
+                                                               bypassed in test mode.
+R9      medium   The locked limits had no slew limit, and the  ``max_slew_ns`` is locked at 1.5 and the     signoff checks sdc and goals
+                 search-time formula used the first clock's    formula uses the core clock's period.
+                 period.
+R10     high     A 120 um transpose pin channel could not      The channel is about 200 um and takes clock  Congestion and hold repair figures of the
+                 hold its registers, clock buffers, hold       buffers and hold cells, and the transpose    placed and routed database
+                 cells and mouth nets.                         read-back shares the functional read mux.
+R11     medium   The picker's running best was a one-cycle     The running best is updated at most every    Placed timing at the slow corner; picker
+                 loop of about 9.1 ns at the slow corner.      other cycle through a two-stage compare.     unit bench
+R12     medium   The unit estimates undercounted multipliers   The estimate is 35,700 cells at 16 bits and  First synthesis count in the runs folder
+                 and registers.                                the word length is set from the first
+                                                               synthesis.
+R13     medium   A template change broke the tile-interval     The interval is measured inside a region     ``test=workload`` figures and signoff
+                 goal.                                         and the switch is its own figure.            goals
+R14     medium   Metal5 straps over logic could not feed the   Metal1 rails join TopMetal1 straps, Metal5   signoff grid and IR drop checks
+                 Metal1 rails, and a uniform pitch could miss  straps run over the SRAMs only, with one in
+                 every VDD! pin of an SRAM.                    each supply band.
+S1      high     Template-valid stayed set after a region's    Template-valid is cleared when a region's    ``test=one_tile``
+                 last tile, so the next region's first tile    last tile is accepted and at a template's
+                 entered and was scored against the old        first beat, and set only after a
+                 template, and a refused template left the     successful split.
+                 old one valid.
+S2      high     A waiting template was accepted when the map  A region-active flag from a template's       ``test=map_gap``
+                 stream paused in mid-region, and the rest of  first beat until its region record has
+                 the region was scored against it.             been taken holds ``tpl_ready`` low.
+S3      high     Halving in every stage of the inverse mask    The inverse mask passes do not halve, with   Word-length analysis of the Arithmetic
+                 passes left about 864 counts of ``S1`` on a   one guard bit for rotation and an overflow   chapter; ``test=images``
+                 dark tile, so one rounding step could         flag.
+                 double ``E`` or bring it to zero.
+S4      high     Configuration words reached the core in       A template's first beat copies the           ``test=registers``, ``test=reset_ctrl``,
+                 mid-region, and a control reset alone         configuration into the region's working      ``test=reset_core``
+                 replaced the size and floor of a running      copy, and after a core reset the template
+                 region with reset values.                     port waits until every word has been sent
+                                                               again.
+======= ======== ============================================ ============================================ ==========================================

@@ -1,0 +1,327 @@
+fncc specification
+==================
+
+fncc is the frequency-domain normalized cross-correlator of the lander's
+terrain-relative navigation processor. It matches a 16x16 descent-camera
+template against the stored map, one 32x32 map tile at a time, and reports
+for every tile the best match offset with a sub-pixel fit, and for every
+search region its four best matches. It is one flat level, module ``fncc``,
+in IHP SG13G2 with the kit's single-port SRAMs, clocked at 120 MHz at the
+slow corner (1.08 V, 125 C).
+
+The ports, registers and records are given in the Interface chapter, the
+ports between units in the Units chapter, and the fixed-point arithmetic in
+the Arithmetic chapter. The reference for the transform and the correlation
+is the thesis "Contribution à la définition, à l'optimisation et à
+l'implantation d'IP de traitement du signal et des données en temps réel sur
+des cibles programmables" (Y. Ouerhani, 2012): sections 2.4.3 and 2.5 for
+the pipelined FFT, 2.6.4 for the quantization noise of the word length,
+5.3.1 for the row-column 2D FFT and 5.3.2 for the correlation.
+
+Algorithm
+---------
+
+Each map pixel ``p`` enters the transform as ``q + j*q*q/128`` with
+``q = p - 128``, so one complex 2D FFT gives the spectra of the tile and of
+its square. The offset of 128 leaves the energy and the correlation
+unchanged, because the template sums to zero over its mask, and it keeps the
+local sums of a bright tile from cancelling. The template ``t`` and its mask
+``m`` are loaded as ``t + j*m``, zero-padded to 32x32, and take one forward
+transform. The template splitter separates the two spectra by conjugate
+symmetry into ``T`` and ``M`` and stores ``conj(T)`` and ``conj(M)``.
+
+For every tile the spectrum multiplier forms ``Z*conj(M)`` and
+``Z*conj(T)``, where ``Z`` is the tile's spectrum. The inverse transform of
+the first gives the local sums ``S1`` (real part) and ``S2`` (imaginary
+part) under the mask at every offset, and the inverse of the second gives
+the correlation ``c`` in its real part. With ``n`` the number of mask
+pixels, the normalizer forms the window energy ``E = n*S2 - S1**2`` for each
+of the 256 new offsets of the tile (0 to 15 in x and y, since tiles step by
+16). An offset is scored when ``c > 0`` and ``E`` is above the energy floor,
+and its score is ``c**2/E``. Scores are compared by cross products, never
+divided. The best offset is refined to sub-pixel by a parabola through its
+neighbours' scores, with a small serial divider.
+
+Units
+-----
+
+============================ ==================== ==============================================
+Unit                         Module               Function
+============================ ==================== ==============================================
+tile loader                  tile_loader          64-bit beats to one point a cycle, offset and square
+template loader              template_loader      template and mask, mask count, zero padding
+row FFT engine               sdf_fft32            32-point radix-2^3 SDF, forward and inverse
+column FFT engine            sdf_fft32            the same module
+transpose                    transpose_buffer     two 1,024-point buffers, addresses, pass exponents
+spectrum multiplier          spectrum_multiplier  three-multiplier product, map and template stores
+template splitter            template_splitter    ``conj(T)`` and ``conj(M)`` from ``Z(k)`` and ``Z(-k)``
+normalizer                   normalizer           energy, energy store, score operands
+peak picker                  peak_picker          best offset, parabola fit, four best of a region
+result port                  result_port          records on ``res_``
+pass sequencer               pass_sequencer       pass schedule, tile and template admission
+control registers            control_regs         register file on ``clk_ctrl`` and its crossings
+memory test port             bist_port            registered SRAM test bus and read-back
+============================ ==================== ==============================================
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+``sram_512x32``, ``sram_512x64``, ``sram_256x32``, ``clock_gate``,
+``sync_2ff`` and ``reset_sync``. Every SRAM has A_DLY tied high and its
+functional bit mask tied high.
+
+Memories
+--------
+
+============== ================ ================================= =================================================
+Store          Instances        Macro                             Contents
+============== ================ ================================= =================================================
+transpose      u_tr0 to u_tr3   RM_IHPSG13_1P_512x32_c2_bm_bist   buffer A in tr0 and tr1, buffer B in tr2 and tr3
+map spectrum   u_ms0, u_ms1     RM_IHPSG13_1P_512x32_c2_bm_bist   ``Z`` of one tile, even ``kx`` in ms0, odd in ms1
+template       u_ts0, u_ts1     RM_IHPSG13_1P_512x64_c2_bm_bist   ``conj(T)`` and ``conj(M)`` of one bin a word
+energy         u_en             RM_IHPSG13_1P_256x32_c2_bm_bist   ``E`` and ``c`` of each new offset
+============== ================ ================================= =================================================
+
+Every SRAM read is registered at the macro's pins with no logic between.
+The slow-corner clock-to-output of the 512-word macros is 6.38 to 6.55 ns
+(6.70 to 6.88 ns with the 5% derate) of the 8.333 ns period, which leaves
+about 1.2 ns for the wire to the read register, its setup and the 250 ps of
+uncertainty. The read registers are therefore placed within about 50 um of
+the DOUT pins. The macros' address and data inputs need 0.34 ns of hold at
+the fast corner and 0.85 ns at the slow corner, so each input takes one or
+two delay cells, which are placed in the macros' pin channels.
+
+Pass schedule
+-------------
+
+A tile takes six passes. The row engine runs three passes of 1,024 points:
+the forward pass over the tile's rows, the inverse mask pass and the inverse
+template pass. The column engine runs the forward pass of 1,024 points and
+two inverse passes of 512 points, because only 16 of the 32 transforms of
+the second dimension hold new offsets.
+
+===== ===================================== ==============================================
+Step  Row engine                            Column engine
+===== ===================================== ==============================================
+1     forward pass of tile n                inverse template pass of tile n-1
+2     inverse mask pass of tile n           forward pass of tile n
+3     inverse template pass of tile n       inverse mask pass of tile n
+===== ===================================== ==============================================
+
+The row forward pass writes its output transposed into one transpose buffer.
+The column forward pass reads it in natural order and writes ``Z`` into the
+map spectrum store by the parity of ``kx``, in the bit-reversed order of
+``ky`` in which it leaves the engine. At the same time the previous column is
+read back in natural order of ``ky``, multiplied by ``conj(M)`` and fed to
+the row engine, which transforms over ``ky``. The mask pass therefore starts
+one column (32 points) and the pipeline latencies after the column forward
+pass, and the row engine's transform of the mask pass runs over ``ky`` while
+the column engine's inverse passes run over ``kx``. The inverse template pass
+reads ``Z`` back from the map spectrum store. Every row pass writes the
+transpose buffer that the column engine is not reading, so the row passes
+alternate between buffers A and B.
+
+The sequencer starts each pass as soon as its input is complete and its
+output buffer is free, and never waits for a later tile, so the last tile of
+a region finishes without a successor.
+
+Cycle counts
+~~~~~~~~~~~~
+
+The row engine is the bottleneck. Its three passes take 3 x 1,024 cycles,
+and each pass boundary costs the engine's pipeline latency plus the stream
+stages (about 45 cycles) and, before the mask pass, one column of reorder
+(32 cycles). A tile therefore takes about 3,250 cycles at full rate, against
+the 4,400 allowed. A 512x512-pixel search is 32 x 32 tiles and one template
+switch of about 7,000 cycles:
+
+    (3,250 x 1,024 + 7,000) x 8.333 ns = 27.8 ms
+
+against the 38 ms allowed. A tile's record leaves when its inverse template
+pass on the column engine has ended (about 2,150 cycles after the tile's
+last pixel, since the inverse passes of the row engine take 2,048 cycles and
+the last column pass ends about 100 cycles later) and the picker has fitted
+the peak (about 300 cycles more), so about 2,500 to 3,000 cycles after the
+last pixel, against the 6,000 allowed. The bench measures all three figures
+in its workload run (FIGURE ``tile_interval_cycles``,
+``peak_latency_cycles`` and ``template_switch_cycles``), and the measured
+values are given in the README with the run that produced them.
+
+The map port is not ready while the row engine runs inverse passes, because
+the block has no tile store. It admits a tile only while the result queue has
+room for the records of every tile in flight, so back-pressure on ``res_``
+stops tiles at the map port and never in mid-pass. A pause in the map
+stream inside a tile stalls the row engine, whose clock gate closes, and
+delays only that tile and the ones behind it.
+
+Template path and search region
+-------------------------------
+
+A template goes through both engines in forward mode. The column output is
+written into the map spectrum store, and the splitter then reads ``Z(k)``
+and ``Z(-k)`` and writes the template spectra. The template port is ready
+only when no search region is active, no tile is in flight and no record is
+waiting, so a template can never replace the spectra of a region that is
+still running. A template's first beat starts a new search region: it clears
+the template-valid flag, sets the region-active flag and copies the
+configuration (region size, energy floor, minimum mask count) into the
+region's working copy. A template whose mask count is below the minimum is
+refused, which ends the region at once with an error bit and no record.
+The template-valid flag is set only when the splitter has stored the
+spectra, and it is cleared again when the region's last tile has been
+accepted, so the next region's tiles wait for the next template. The map
+port is not ready while the flag is clear. The region-active flag is cleared
+when the region record has been taken on ``res_``. Only a core reset or
+memory test mode abandons a region before its end.
+
+The switch from a region's last tile to the next region's first tile takes
+the last tile's remaining passes, its tile and region records, the template's
+128 beats, two forward passes and the split of 1,024 bins, about 7,000
+cycles. It is counted once per region in the search time.
+
+Clocks, resets and modes
+------------------------
+
+========= ========== ============ ==========================================
+Clock     Port       Period       Domain
+========= ========== ============ ==========================================
+core      clk_core   8.333 ns     datapath, SRAMs, memory test
+control   clk_ctrl   20 ns        register port, asynchronous to the core
+shift     both ports 40 ns        scan shift, both ports driven by the tester
+========= ========== ============ ==========================================
+
+Each domain has its own active-low reset (``rst_core_n``, ``rst_ctrl_n``),
+asserted asynchronously and released through its own ``reset_sync``, which
+passes the port's reset straight through when ``test_mode`` is high, so that
+scan shift can never reset the chains through a synchronizer. The domains
+exchange configuration and status by four-phase request and acknowledge,
+with two-flop synchronizers on the request and acknowledge and holding
+registers without asynchronous reset for the data. The data is stable
+whenever the receiving side samples it, because it changes only while the
+request is low. After a reset of either domain the control registers send
+every configuration word again, so both copies agree.
+
+===== ================================ ================================== ===================
+Mode  Constraints                      Case analysis                      Clocks
+===== ================================ ================================== ===================
+func  fncc_func.sdc                    test_mode 0, scan_en 0, bist_en 0  core 120, control 50 MHz
+shift fncc_shift.sdc                   test_mode 1, scan_en 1             both 25 MHz
+mbist fncc_mbist.sdc                   bist_en 1, test_mode 0, scan_en 0  core 120, control 50 MHz
+===== ================================ ================================== ===================
+
+Every flip-flop is on one of eight scan chains. No chain mixes the two clock
+domains or ends on a synchronizer's first stage. Each engine has its own
+clock gate (``sg13g2_slgcp_1``, test enable from ``test_mode``), open only
+while the engine advances.
+
+Memory test mode is entered and left only with the datapath idle: its
+request abandons the datapath, and ``bist_port`` holds every macro's enables
+low for a cycle before and after A_BIST_EN changes, as the SRAM datasheet
+requires. The BIST clock pin of each macro takes the same clock as its
+functional clock pin.
+
+Timing budgets
+--------------
+
+The core period of 8.333 ns loses 250 ps to setup uncertainty and 5% to
+the late derate, which leaves about 7.67 ns of cell and wire delay between
+flip-flops at the slow corner, or about 7.5 ns after the scan multiplexer.
+The logic is pipelined to that figure. The butterfly and output multiplexer
+of each feedback stage of the engines (a 17-bit add or subtract) must finish
+in one cycle, because the transform fixes the delay lengths. Multipliers are
+outside the feedback loops and take two pipeline stages. The running best
+of the peak picker is updated at most every other cycle, and its compare is
+a two-stage pipeline rather than a multicycle path.
+
+The port budgets are those of the requirements: 3.3 ns on the map port, 3.0
+ns on the template port and 3.75 ns on the result port, each in and out,
+counted from the mean clock arrival at the registers. The register port has
+10 ns on ``clk_ctrl``. The memory test bus has half the core period and the
+scan ports 40% of the shift period. Every port is driven by a
+``sg13g2_buf_4`` and loaded with 20 fF. Every port is registered inside the
+block, so the budgets leave about 4 ns for the port wire and one cell.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with its northeast quarter removed for the
+camera pre-processor. Utilization is the area of cells and macros over the
+area of the L, 52%. The notch carries no rows, cells, wires or power grid,
+and the LEF abstract describes the L. The first synthesis at the chosen
+word length fixes the outline, and the floorplan script derives it from the
+synthesized area. The derivation and the resulting dimensions are recorded
+with the run in the runs folder.
+
+The SRAMs are placed only in R0 and MX, never rotated, because their pins lie
+along one long edge on Metal2, and the pins always face logic.
+
+- Northwest quarter: the transpose bank sits against the top edge. tr0 and
+  tr1 are flush with the top (R0, pins down) and tr2 and tr3 lie below them
+  (MX, pins up). The two rows face a pin channel of about 200 um that holds
+  the transpose read and write registers, their clock buffers and the hold
+  cells of the SRAM inputs. The channel opens east. The row engine fills the
+  space east and south of the bank, the tile loader sits at the west edge
+  under the bank, and the template loader at the notch's west edge.
+- Southeast quarter: the spectrum bank sits in the east end. ms0 and ts0
+  hang from the notch's south edge (R0, pins down), and ms1 and ts1 stand on
+  the south edge (MX, pins up), so all four face one band of about 300 um
+  that holds the multiplier, the splitter and the store registers. The band
+  opens west.
+- Southwest quarter: the column engine sits at the inside corner, between
+  the transpose channel's mouth and the spectrum band's mouth. The
+  normalizer, the energy SRAM (on the south edge, MX), the peak picker and
+  the result port lie along the south edge, with the control registers and
+  the memory test port beside their pins.
+
+Channels between SRAM sides are at least 40 um wide and carry soft
+placement blockages. The four streams that turn the inside corner (row
+engine to transpose, transpose to column engine, column engine to the
+spectrum band, multiplier to row engine) each have a register stage at both
+ends.
+
+========== ========================================== ========================
+Interface  Edge                                       Ports
+========== ========================================== ========================
+map tiles  west                                       ``map_*``
+templates  notch's west and south edges               ``tpl_*``
+results    south                                      ``res_*``
+registers  south                                      ``reg_*``
+test       south                                      ``bist_*``, ``scan_*``, ``test_mode``
+clocks     south, below the inside corner             ``clk_core``, ``clk_ctrl``, resets
+========== ========================================== ========================
+
+Signals are routed on Metal1 to Metal5. The power grid uses Metal5 and
+TopMetal1, and TopMetal2 belongs to the chip.
+
+Power grid
+----------
+
+Standard cells take Metal1 rails, joined by via stacks to TopMetal1 straps
+at every crossing. The TopMetal1 straps run north to south over the whole L
+and are the block's supply pins. Metal1 and Metal5 both run east to west, so
+Metal5 could not feed the rails, and Metal5 straps run east to west over the
+SRAMs only, crossing their Metal4 supply pins. Every macro gets at least one
+Metal5 strap in each of its supply bands, because VDD! reaches only 38.8 um
+from the pin edge while VDDARRAY! starts at 45.5 um. Static IR drop must stay
+within 3% of the supply on each rail.
+
+Clock tree
+----------
+
+``clk_core`` enters at the south edge below the inside corner, so the root
+is central to the L. IHP cells allow a fanout of 8, clock buffers included,
+so the tree's leaves are clusters of eight sinks at most. The SRAM clock
+pins are hung on the tree after the register tree is built, with their
+branch timed so that read data reaches the read registers with margin at the
+slow corner. ``clk_ctrl`` has its own small tree in the southwest quarter.
+
+Flight stepping
+---------------
+
+The flight stepping raises hold uncertainty to 60 ps at both corners and
+cuts the maximum transition to 1.0 ns, with the clock tree, macros, pins and
+grid frozen, and moves at most 3% of instances. The base flow therefore
+repairs slew to 1.0 ns and hold with 60 ps of margin from the start, and
+leaves room in the transpose channel and the spectrum band, where most hold
+cells go. Hold buffers must stay under 8% of cell area after the ECO. The
+ECO is a script on the signed-off base database with its own sign-off
+configuration, which includes the same locked limits and adds its own
+targets.

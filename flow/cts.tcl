@@ -1,0 +1,192 @@
+source flow/config.tcl
+set out $::env(FLOW_OUT)
+set_thread_count 6
+
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+read_db $out/detail.odb
+read_sdc constraints/fncc_func.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+proc ns {seconds} {
+    return [format %.3f [expr {$seconds * 1e9}]]
+}
+
+proc report_modes {stage} {
+    foreach mode {func shift mbist} {
+        read_sdc constraints/fncc_$mode.sdc
+        foreach corner {slow fast} {
+            set scene [sta::find_scene $corner]
+            puts [format "%s %s %s: setup %s ns (tns %s), hold %s ns (tns %s)" $stage $mode $corner \
+                [ns [sta::worst_slack_scene $scene max]] [ns [sta::total_negative_slack_scene_cmd $scene max]] \
+                [ns [sta::worst_slack_scene $scene min]] [ns [sta::total_negative_slack_scene_cmd $scene min]]]
+        }
+    }
+}
+
+# sram clock pins off the register tree
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend srams $inst
+        foreach name {A_CLK A_BIST_CLK} {
+            [$inst findITerm $name] disconnect
+        }
+    }
+}
+
+# clock gates stay fixed during repair, but the tree builder must move their clock pins
+set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+unset_dont_touch $clock_gates
+
+# register tree
+# IHP cells allow a fanout of 8, clock buffers included, so leaves are
+# clustered by 8 and the trunk is buffered every 100 um.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 -repair_clock_nets
+set_dont_touch $clock_gates
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# sram clock branches
+# Each SRAM is clocked ahead of its read registers, which buys the 6.4 ns
+# read path that lead and takes the same off the 0.85 ns slow-corner hold of
+# its inputs. The branch taps the tree where the clock is that much earlier.
+set sram_clock_lead 0.6
+set buffer_delay 0.15
+set clock_buffer [$db findMaster sg13g2_buf_4]
+proc arrival {iterm} {
+    return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+proc center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+foreach sram $srams {
+    set name [$sram getName]
+    set clock_pin [$sram findITerm A_CLK]
+    lassign [center $clock_pin] pin_x pin_y
+
+    set read_clocks {}
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            set clock [[$load getInst] findITerm CLK]
+            if {[$load isInputSignal] && $clock ne "NULL"} {
+                lappend read_clocks $clock
+            }
+        }
+    }
+    if {[llength $read_clocks] == 0} {
+        error "$name: no read registers on A_DOUT"
+    }
+
+    set total 0.0
+    set nearest ""
+    set best_distance Inf
+    foreach clock $read_clocks {
+        set total [expr {$total + [arrival $clock]}]
+        lassign [center $clock] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set nearest $clock
+        }
+    }
+    set read_arrival [expr {$total / [llength $read_clocks]}]
+    set target [expr {$read_arrival - $sram_clock_lead - $buffer_delay}]
+
+    # walk up from the nearest read register until the clock is early enough
+    set tap [$nearest getNet]
+    while {1} {
+        set driver [$tap getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set loads [expr {[llength [$tap getITerms]] - 1}]
+        if {[arrival $driver] <= $target && $loads < 8} {
+            break
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} {
+            set input [[$driver getInst] findITerm CLK]
+        }
+        set tap [$input getNet]
+    }
+
+    set buffer_name "clkbuf_sram_[string map {. _} $name]"
+    set buffer [odb::dbInst_create $block $clock_buffer $buffer_name]
+    set branch [odb::dbNet_create $block "${buffer_name}_net"]
+    $branch setSigType CLOCK
+    set offset [expr {round(4.0 * $dbu)}]
+    if {abs($pin_y - [[$sram getBBox] yMin]) < abs($pin_y - [[$sram getBBox] yMax])} {
+        set y [expr {$pin_y - $offset - [$clock_buffer getHeight]}]
+    } else {
+        set y [expr {$pin_y + $offset}]
+    }
+    $buffer setLocation $pin_x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm X] connect $branch
+    foreach pin {A_CLK A_BIST_CLK} {
+        [$sram findITerm $pin] connect $branch
+    }
+    puts [format "%s: %d read registers at %.3f ns, tapped %s" $name [llength $read_clocks] \
+        $read_arrival [$tap getName]]
+}
+global_connect
+
+# timing after the tree
+set ::clock_tree_built 1
+read_sdc constraints/fncc_func.sdc
+detailed_placement
+estimate_parasitics -placement
+foreach sram $srams {
+    set clock [get_property [get_pins "[$sram getName]/A_CLK"] arrival_max_rise]
+    puts [format "%s: A_CLK at %.3f ns" [$sram getName] $clock]
+}
+report_clock_skew
+report_modes tree
+
+# repair
+# Slew is held to the flight stepping's 1.0 ns, and hold gets 60 ps of margin
+# on the base uncertainty, so the later ECO starts from clean paths.
+foreach mode {func shift mbist} {
+    read_sdc constraints/fncc_$mode.sdc
+    set_max_transition $max_slew_ns [current_design]
+    if {$mode eq "func"} {
+        repair_design -cap_margin $max_cap_margin
+    }
+    repair_timing -setup
+    repair_timing -hold -hold_margin 0.06
+}
+read_sdc constraints/fncc_func.sdc
+set_max_transition $max_slew_ns [current_design]
+repair_timing -setup
+
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_modes repaired
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $out/cts.odb

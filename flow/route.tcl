@@ -1,0 +1,122 @@
+source flow/config.tcl
+set out $::env(FLOW_OUT)
+set_thread_count 6
+
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+read_db $out/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/fncc_func.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+proc ns {seconds} {
+    return [format %.3f [expr {$seconds * 1e9}]]
+}
+
+proc report_modes {stage} {
+    foreach mode {func shift mbist} {
+        read_sdc constraints/fncc_$mode.sdc
+        foreach corner {slow fast} {
+            set scene [sta::find_scene $corner]
+            puts [format "%s %s %s: setup %s ns (tns %s), hold %s ns (tns %s)" $stage $mode $corner \
+                [ns [sta::worst_slack_scene $scene max]] [ns [sta::total_negative_slack_scene_cmd $scene max]] \
+                [ns [sta::worst_slack_scene $scene min]] [ns [sta::total_negative_slack_scene_cmd $scene min]]]
+        }
+    }
+}
+
+# port diodes
+# The chip's wires into this block are invisible to its own antenna check and
+# absent from its abstract, so every input gets a diode beside its pin.
+set diode [$db findMaster sg13g2_antennanp]
+set inward [expr {round(6.0 * $dbu)}]
+set count 0
+foreach term [$block getBTerms] {
+    if {[$term getIoType] ne "INPUT" || [$term getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set box [[lindex [[lindex [$term getBPins] 0] getBoxes] 0] getBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box xMin] == 0} {
+        set x $inward
+    } elseif {[$box yMin] == 0} {
+        set y $inward
+    } elseif {[$box dx] > [$box dy]} {
+        set x [expr {$x - $inward}]
+    } else {
+        set y [expr {$y - $inward}]
+    }
+    set inst [odb::dbInst_create $block $diode "port_diode_[incr count]"]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect [$term getNet]
+}
+puts "port diodes: $count"
+detailed_placement
+global_connect
+
+# global route
+# Metal2 and Metal3 carry most pin access, so they keep the larger reserve.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+pin_access
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $out/reports/route_congestion.rpt -verbose} message]} {
+    write_db $out/route_failed.odb
+    error "global route: $message"
+}
+estimate_parasitics -global_routing
+report_modes global
+
+# antennas and fill
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# detailed route
+# Signals stay on Metal1 to Metal5. TopMetal1 carries only the grid and
+# TopMetal2 belongs to the chip.
+set route_arguments [list -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+    -output_drc $out/reports/route_drc.rpt -verbose 1]
+detailed_route {*}$route_arguments
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    filler_placement $fillers
+    global_connect
+    detailed_route {*}$route_arguments
+}
+check_antennas -report_file $out/reports/route_antennas.txt
+report_design_area
+
+write_db $out/route.odb
+
+# extracted timing
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $out/route_slow.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $out/route_fast.spef
+read_spef -corner slow $out/route_slow.spef
+read_spef -corner fast $out/route_fast.spef
+report_modes route
+read_sdc constraints/fncc_func.sdc
+report_check_types -max_slew -max_capacitance -max_fanout -violators

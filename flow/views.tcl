@@ -1,0 +1,121 @@
+source flow/config.tcl
+set out $::env(FLOW_OUT)
+set corner $::env(CORNER)
+set views $out/views
+file mkdir $views
+set_thread_count 6
+
+switch $corner {
+    slow {
+        set libs $slow_libs
+        set scale 1.12
+    }
+    typ {
+        set libs [string map {slow_1p08V_125C typ_1p20V_25C} $slow_libs]
+        set scale 1.0
+    }
+    fast {
+        set libs $fast_libs
+        set scale 0.88
+    }
+    default {
+        error "CORNER must be slow, typ or fast, not '$corner'"
+    }
+}
+foreach lib $libs {
+    read_liberty $lib
+}
+read_db $out/final.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# parasitics
+# The kit's extraction rules are nominal. The slow and fast corners take the
+# capacitance 12% up and down, as sign-off does.
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+if {$scale != 1.0} {
+    adjust_rc -cc_factor $scale -gndc_factor $scale
+}
+write_spef $views/fncc_$corner.spef
+read_spef $views/fncc_$corner.spef
+
+# constraints
+# The views are written without driving cells. The model would otherwise
+# count the outside driver into every arc, and the chip times its own driver.
+rename set_driving_cell set_driving_cell_in_sdc
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+foreach mode {shift mbist func} {
+    read_sdc constraints/fncc_$mode.sdc
+    if {$corner eq "typ"} {
+        write_sdc -no_timestamp $views/fncc_$mode.sdc
+    }
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# timing model, one corner a session
+write_timing_model -library_name fncc_$corner -cell_name fncc $views/fncc_$corner.lib
+if {$corner ne "typ"} {
+    return
+}
+
+file copy -force $out/final.v $views/fncc.v
+
+# abstract of the L
+# The tool covers the bounding box on every layer. Its obstructions are
+# replaced by the two rectangles of the L on the block's own layers, and an
+# OVERLAP polygon gives the outline, so the notch stays free for its
+# neighbour and TopMetal2 stays free for the chip.
+write_abstract_lef $views/fncc_box.lef
+set handle [open $views/fncc_box.lef]
+set text [read $handle]
+close $handle
+file delete $views/fncc_box.lef
+
+set points {}
+set polygon [[$block getDieAreaPolygon] getPoints]
+for {set index 0} {$index < [$polygon size]} {incr index} {
+    set point [$polygon get $index]
+    lappend points [list [$point getX] [$point getY]]
+}
+set die [$block getDieArea]
+set inner ""
+foreach point $points {
+    lassign $point x y
+    if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
+        set inner $point
+    }
+}
+if {[llength $points] != 6 || $inner eq ""} {
+    error "die outline is not an L: $points"
+}
+lassign $inner inner_x inner_y
+proc um {value} {
+    global dbu
+    return [format %.3f [expr {double($value) / $dbu}]]
+}
+set south [list 0 0 [um [$die xMax]] [um $inner_y]]
+set north [list 0 [um $inner_y] [um $inner_x] [um [$die yMax]]]
+
+set obstruction "  OBS\n    LAYER OVERLAP ;\n      POLYGON"
+foreach point $points {
+    lassign $point x y
+    append obstruction " [um $x] [um $y]"
+}
+append obstruction " ;\n"
+foreach layer {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1} {
+    append obstruction "    LAYER $layer ;\n      RECT $south ;\n      RECT $north ;\n"
+}
+append obstruction "  END\nEND fncc"
+set start [string first "\n  OBS\n" $text]
+set end [string first "END fncc" $text]
+if {$start < 0 || $end < 0} {
+    error "abstract has no obstruction section"
+}
+set text "[string range $text 0 $start][string trimleft $obstruction \n][string range $text [expr {$end + 8}] end]"
+set handle [open $views/fncc.lef w]
+puts -nonewline $handle $text
+close $handle
