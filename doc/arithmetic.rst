@@ -358,8 +358,7 @@ Scores and peaks
 ----------------
 
 The peak picker works on the 16-bit mantissas ``c`` (signed) and ``E``
-(unsigned) of a tile, with the tile's exponents ``ec`` and ``eE``. Every
-compare below is exact, so the model and the RTL agree on every tie.
+(unsigned) of a tile, with the tile's exponents ``ec`` and ``eE``.
 
 An offset is scored when ``c > 0`` and ``E > T``, where the tile's
 threshold ``T`` is formed once from FLOOR and ``eE``:
@@ -371,61 +370,67 @@ threshold ``T`` is formed once from FLOOR and ``eE``:
 Because ``E`` is an integer, ``E > T`` is the same test as
 ``E * 2**eE > FLOOR``.
 
+Score key
+~~~~~~~~~
+
+Offsets are ranked by a 16-bit score key, a fixed-point ``log2`` of
+``c**2/E``, rather than by the exact score. For an integer ``x`` from 1 to
+``2**16 - 1`` with its leading one at bit ``p``, ``m`` is the eight bits
+below the leading one (bits 14:7 of ``x << (15 - p)``), and
+
+- ``L(x) = 1024*p + LOG[m]``, with ``LOG[m] = round(1024 * log2(1 + (m + 0.5)/256))``,
+- ``key = 2*L(c) - L(E)``, signed.
+
+No entry of ``LOG`` lies within 0.001 of a rounding tie, so any
+double-precision ``log2`` gives the same 256 values, which run from 3 to
+1023. ``L(x)/1024`` is within 0.0033 of ``log2(x)``, so two keys order their
+scores correctly whenever the scores differ by more than 0.7%. Closer scores
+can give equal keys or, rarely, the opposite order.
+
 Within a tile the exponents are common. A scored offset ``n`` replaces the
-running best ``b`` when ``c_n**2 * E_b > c_b**2 * E_n``, or when the two
-products are equal and ``16*dy + dx`` of ``n`` is lower. The order in which
-the offsets arrive therefore does not change the result. The RTL forms the
-difference of the two products modulo ``2**48`` in carry-save form, which
-is exact because its magnitude stays below ``2**46``.
+running best ``b`` when ``key_n > key_b``, or when the keys are equal and
+``16*dy + dx`` of ``n`` is lower. The order in which the offsets arrive
+therefore does not change the result.
 
 Sub-pixel fit
 ~~~~~~~~~~~~~
 
-Each of the three scores on an axis becomes a 46-bit number
+With ``k-``, ``k0`` and ``k+`` the keys of the lower neighbour, the best
+offset and the upper neighbour on an axis, the fraction in 1/128 pixel is
 
-``s = floor(c**2 * 2**16 / E)``
-
-and with ``s-``, ``s0`` and ``s+`` the scores of the lower neighbour, the
-best offset and the upper neighbour, the fraction in 1/128 pixel is
-
-- ``num = s+ - s-`` and ``den = 2*s0 - s- - s+``,
+- ``num = k+ - k-`` and ``den = 2*k0 - k- - k+``,
 - ``q = floor(128 * |num| / den)``,
 - ``f = min((q + 1) >> 1, 64)`` with the sign of ``num``,
 - ``f = 0`` when ``den = 0``.
 
-This is the parabola vertex ``(s- - s+) / (2*(s- - 2*s0 + s+))`` rounded to
-the nearest 1/128 pixel, halves away from zero. Since ``s0`` is the largest
-of the three, ``|num| <= den`` and ``f`` never exceeds 64 before the limit.
-``den`` is zero only when the three scores agree to within one unit of
-``s``. An axis gets no fit (``f = 0`` and its ``no_fit`` flag set) when
-either neighbour lies outside 0 to 15 or is not scored.
+Since the keys are logarithms, this is the vertex of a parabola through the
+log scores (a Gaussian fit of the peak), rounded to the nearest 1/128 pixel,
+halves away from zero. The best offset has the largest key of the three, so
+``|num| <= den`` and ``q`` never exceeds 128, and ``den`` is zero only when
+the three keys are equal. An axis gets no fit (``f = 0`` and its ``no_fit``
+flag set) when either neighbour lies outside 0 to 15 or is not scored.
 
-All four divisions of a tile use one restoring divider that gives one
-quotient bit a cycle: 46 steps for a score and 8 for a fraction. ``c**2`` of
-a neighbour is formed by the same unit as a 16-step shift and add.
+The neighbours' keys are formed by the same unit as the stream's keys, and
+``q`` by a restoring divider that gives one quotient bit a cycle, 8 steps
+with an 18-bit remainder.
 
 Region list
 ~~~~~~~~~~~
 
-Peaks of different tiles carry different exponents. With the weight
-``w = 2*ec - eE``, a new peak ``n`` ranks above a listed peak ``k`` when
-
-``c_n**2 * E_k * 2**(w_n - w_k) > c_k**2 * E_n``
-
-evaluated exactly. Both products lie below ``2**46``, so a weight
-difference of 46 or more decides the compare by its sign alone. Otherwise
-the product on the lower side is shifted right by the difference, and a bit
-shifted out of the left-hand product counts in its favour when the shifted
-values are equal.
+Peaks of different tiles carry different exponents. The rank of a peak is
+``r = key + 1024*(2*ec - eE)``, which is ``1024 * log2`` of its score with
+the exponents applied, to within the error of the key. A new peak ranks
+above a listed peak when its rank is greater.
 
 The list holds at most four peaks, best first. A new peak is placed below
-every listed peak that it does not rank above, so of equal scores the peak
+every listed peak that it does not rank above, so of equal ranks the peak
 already in the list stays ahead, and a peak pushed past the fourth place is
 dropped. A tile that is empty or overflowed enters no list.
 
 ====================================================== ==========================================
 Model function (``fncc_model.picker``)                 Result
 ====================================================== ==========================================
+``score_key(c, E)``                                    the score key of a scored offset
 ``pick_tile(c, E, ec, eE, overflow, floor)``           tile result: flags, ``dy``, ``dx``, ``fy``,
                                                        ``fx``, ``c``, ``E``, ``ec``, ``eE``
 ``region_update(peaks, result, tile_x, tile_y)``       the list after the tile

@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, working concrete cases through it. A second
-reading of the plan against the requirements added S1 to S4. Each finding
-below held for the plan, and the plan now carries its fix. The last column
-names the test or run that covers it. Bench runs are named by their
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. A second reading of the plan against the
+requirements added S1 to S4, and A1 is a later change of architecture. Each
+finding below held for the plan, and the plan now carries its fix. The last
+column names the test or run that covers it. Bench runs are named by their
 plusargs (``test=NAME``) and are described in the Verification chapter.
 
 ======= ======== ============================================ ============================================ ==========================================
@@ -49,7 +49,8 @@ R10     high     A 120 um transpose pin channel could not      The channel is ab
                  hold its registers, clock buffers, hold       buffers and hold cells, and the transpose    placed and routed database
                  cells and mouth nets.                         read-back shares the functional read mux.
 R11     medium   The picker's running best was a one-cycle     The running best is updated at most every    Placed timing at the slow corner; picker
-                 loop of about 9.1 ns at the slow corner.      other cycle through a two-stage compare.     unit bench
+                 loop of about 9.1 ns at the slow corner.      other cycle from a 16-bit score key formed   unit bench
+                                                               over two pipeline stages.
 R12     medium   The unit estimates undercounted multipliers   The estimate is 35,700 cells at 16 bits and  First synthesis count in the runs folder
                  and registers.                                the word length is set from the first
                                                                synthesis.
@@ -75,4 +76,8 @@ S4      high     Configuration words reached the core in       A template's firs
                  replaced the size and floor of a running      copy, and after a core reset the template
                  region with reset values.                     port waits until every word has been sent
                                                                again.
+A1      low      Exact cross-product compares of ``c**2/E``    Scores are ranked by a 16-bit logarithmic    Picker unit bench against the model; exact
+                 took about 5,700 cells and missed the clock   key. Scores closer than 0.7% may tie or      record compare in every bench run
+                 by 2.5 ns. A change of architecture, so it    swap, and the fit is a parabola through the
+                 was reviewed like the plan.                   log scores.
 ======= ======== ============================================ ============================================ ==========================================

@@ -152,20 +152,22 @@ template with the tile window, and the window's energy
 held as 16-bit mantissas with block exponents (``c * 2**ec`` and
 ``E * 2**eE``), common to the whole tile. An offset is scored when ``c > 0``
 and ``E * 2**eE > FLOOR.floor``, and its score is ``c**2 / E``. The tile's
-best offset is the scored offset of highest score. Of equal scores the
-offset first in raster order (lowest ``dy``, then lowest ``dx``) wins.
+best offset is the scored offset of highest score key, a 16-bit logarithm
+of the score. Of equal keys the offset first in raster order (lowest
+``dy``, then lowest ``dx``) wins.
 
-The best offset is refined in x and in y by a parabola through the scores
-of its two neighbours on that axis. A neighbour outside the tile's offsets
-0 to 15, or one that is not scored, gives no fit on that axis: the fraction
-is zero and the axis's ``no_fit`` flag is set. The exact fixed-point
+The best offset is refined in x and in y by a parabola through the score
+keys of its two neighbours on that axis. A neighbour outside the tile's
+offsets 0 to 15, or one that is not scored, gives no fit on that axis: the
+fraction is zero and the axis's ``no_fit`` flag is set. The exact fixed-point
 arithmetic of the scores, exponents and fractions is the reference model's,
 described in the arithmetic chapter of the specification.
 
 Each tile's best peak enters the region's list of the four best peaks by
-score. Of equal scores the peak already in the list stays ahead. A tile
-that has no scored offset, or one whose transform overflowed, sends a tile
-record flagged empty or overflowed and does not enter the list.
+score key, with the exponents applied. Of equal keys the peak already in the
+list stays ahead. A tile that has no scored offset, or one whose transform
+overflowed, sends a tile record flagged empty or overflowed and does not
+enter the list.
 
 Result records
 --------------

@@ -38,9 +38,11 @@ the correlation ``c`` in its real part. With ``n`` the number of mask
 pixels, the normalizer forms the window energy ``E = n*S2 - S1**2`` for each
 of the 256 new offsets of the tile (0 to 15 in x and y, since tiles step by
 16). An offset is scored when ``c > 0`` and ``E`` is above the energy floor,
-and its score is ``c**2/E``. Scores are compared by cross products, never
-divided. The best offset is refined to sub-pixel by a parabola through its
-neighbours' scores, with a small serial divider.
+and its score is ``c**2/E``. Scores are ranked by a 16-bit logarithmic key
+(``2*log2(c) - log2(E)`` in fixed point, from a leading-one detector and a
+256-entry table), so no score is ever divided out. The best offset is refined
+to sub-pixel by a parabola through its neighbours' keys, with a small serial
+divider.
 
 Units
 -----
@@ -227,9 +229,9 @@ flip-flops at the slow corner, or about 7.5 ns after the scan multiplexer.
 The logic is pipelined to that figure. The butterfly and output multiplexer
 of each feedback stage of the engines (a 17-bit add or subtract) must finish
 in one cycle, because the transform fixes the delay lengths. Multipliers are
-outside the feedback loops and take two pipeline stages. The running best
-of the peak picker is updated at most every other cycle, and its compare is
-a two-stage pipeline rather than a multicycle path.
+outside the feedback loops and take two pipeline stages. The peak picker
+forms one score key every other cycle over two pipeline stages, so its
+running best needs no multicycle path.
 
 The port budgets are those of the requirements: 3.3 ns on the map port, 3.0
 ns on the template port and 3.75 ns on the result port, each in and out,

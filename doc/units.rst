@@ -211,11 +211,11 @@ Peak picker
 -----------
 
 ``peak_picker`` takes the stream of ``(dy, dx, c, E)`` of a tile, keeps the
-best scored offset (a two-stage compare, updated at most every other
-cycle), reads the four neighbours of the best back from the energy store,
-fits the fractions with a serial divider, and hands a tile result to the
-result port. It keeps the four best peaks of the region and hands them over
-after the region's last tile.
+scored offset of highest score key (the key is formed over two cycles and
+compared in a third), reads the best and its four neighbours back from the
+energy store, fits the fractions with a serial divider, and hands a tile
+result to the result port. It keeps the four best peaks of the region and
+hands them over after the region's last tile.
 
 Result port
 -----------
@@ -699,21 +699,21 @@ so the result port only queues and sends them. The offsets of a tile may
 come in any order, since ties are broken by the offset itself, but there
 must be exactly one ``pick_first`` and one ``pick_last``, and they must be
 the first and last ``pick_valid`` of the tile. ``pick_valid`` is never high
-in two consecutive cycles, because the running best takes two cycles to
-update.
+in two consecutive cycles, because the key unit takes two cycles for each
+offset.
 
-After the last offset the picker reads the neighbours of the best, at most
-four, one read at a time. ``read_en`` is high only in a cycle with
-``read_grant`` high, and the word is taken from ``en_rdata`` three cycles
-later. The sequencer raises ``read_grant`` when the normalizer's ``busy``
-has fallen after the inverse template pass, and must not arm the next
-inverse mask pass while the picker's ``busy`` is high, since that pass
-overwrites the words being read. An empty or overflowed tile makes no
-reads.
+After the last offset the picker reads the best offset's word and then the
+neighbours of the best, at most four, one read at a time. ``read_en`` is
+high only in a cycle with ``read_grant`` high, and the word is taken from
+``en_rdata`` three cycles later. The sequencer raises ``read_grant`` when
+the normalizer's ``busy`` has fallen after the inverse template pass, and
+must not arm the next inverse mask pass while the picker's ``busy`` is high,
+since that pass overwrites the words being read. An empty or overflowed
+tile makes no reads.
 
-``tile_valid`` follows the last offset by at most 360 cycles plus the
+``tile_valid`` follows the last offset by at most 70 cycles plus the
 cycles spent waiting for ``read_grant``. The tile then enters the list,
-which takes at most 400 more cycles, and ``busy`` falls when it is done.
+which takes at most 25 more cycles, and ``busy`` falls when it is done.
 For the region's last tile ``region_valid`` is given in that cycle.
 ``region_beat`` holds the list from ``region_valid`` until ``list_clear``,
 and the next region's first tile must not reach the picker before that. The result port must take every

@@ -48,10 +48,11 @@ result handshake                ``res_valid``, ``res_data`` and ``res_last`` hol
                                 beat is taken, unless a core reset intervenes
 latency                         a tile record's last beat leaves at most 6,000 cycles after
                                 the tile's last beat while ``res_ready`` has stayed high
-map rate                        map beats are taken at least eight cycles apart
-map admission                   ``map_ready`` is low from a core reset, a template's first
-                                beat or a region's last tile until a template that is not
-                                refused has been taken whole
+map rate                        beat ``b`` of a tile is taken no sooner than ``8*(b-1)``
+                                cycles after beat 0
+map admission                   ``map_ready`` is low from a core reset, memory test mode, a
+                                template's first beat or a region's last tile until a
+                                template that is not refused has been taken whole
 template admission              ``tpl_ready`` is low from the last beat of an accepted
                                 template until its region record has been taken, and while
                                 any record is due
@@ -209,5 +210,6 @@ region's first tile. The run fails when the interval exceeds 4,400 cycles or
 when a search of 32 x 32 tiles, ``(tile_interval * 1024 +
 template_switch) * 8.333 ns``, reaches 38 ms.
 
-No run sets ``ERROR.overflow``, because the model finds no tile and accepted
-template that overflows.
+No run sets ``ERROR.overflow`` or a tile record's overflow flag, because the
+arithmetic cannot wrap for an accepted template (see the Arithmetic
+chapter), so no input reaches them.

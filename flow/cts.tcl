@@ -36,6 +36,21 @@ proc report_modes {stage} {
     }
 }
 
+# The clock gates come with dont_touch from placement. The tree builder must
+# move their clock pins and repair must buffer their enables, and the cell
+# has no other size, so the flag is dropped for good.
+unset_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+
+# mode pins
+# scan_en, test_mode and bist_en are constant in every mode, so no repair
+# sees their nets. They are buffered here with the case analysis lifted.
+unset_case_analysis [get_ports {scan_en test_mode bist_en}]
+estimate_parasitics -placement
+set_max_transition $max_slew_ns [current_design]
+repair_design -cap_margin $max_cap_margin
+detailed_placement
+read_sdc constraints/fncc_func.sdc
+
 # sram clock pins off the register tree
 set srams {}
 foreach inst [$block getInsts] {
@@ -47,17 +62,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# clock gates stay fixed during repair, but the tree builder must move their clock pins
-set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
-unset_dont_touch $clock_gates
-
 # register tree
 # IHP cells allow a fanout of 8, clock buffers included, so leaves are
 # clustered by 8 and the trunk is buffered every 100 um.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100 -repair_clock_nets
-set_dont_touch $clock_gates
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -162,7 +172,7 @@ foreach sram $srams {
     set clock [get_property [get_pins "[$sram getName]/A_CLK"] arrival_max_rise]
     puts [format "%s: A_CLK at %.3f ns" [$sram getName] $clock]
 }
-report_clock_skew
+report_clock_skew -setup
 report_modes tree
 
 # repair
@@ -174,12 +184,12 @@ foreach mode {func shift mbist} {
     if {$mode eq "func"} {
         repair_design -cap_margin $max_cap_margin
     }
-    repair_timing -setup
+    repair_timing -setup -setup_margin 0.1
     repair_timing -hold -hold_margin 0.06
 }
 read_sdc constraints/fncc_func.sdc
 set_max_transition $max_slew_ns [current_design]
-repair_timing -setup
+repair_timing -setup -setup_margin 0.1
 
 detailed_placement
 check_placement -verbose

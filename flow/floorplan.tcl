@@ -209,7 +209,7 @@ spread [lrange $templates $split end] $pin_ver_layer notch_south \
     [expr {$half_width + $edge_gap}] [expr {$half_width + $edge_gap + ([llength $templates] - $split) * $notch_pitch}]
 
 spread [ports {^bist_}] $pin_ver_layer south $edge_gap [expr {$en_x - $edge_gap}]
-set control [concat [ports {^(scan_|test_mode$|rst_)}] [ports {^clk_ctrl$}] [ports {^reg_}]]
+set control [concat [ports {^reg_}] [ports {^(scan_|test_mode$)}] [ports {^rst_}] [ports {^clk_ctrl$}]]
 spread $control $pin_ver_layer south [expr {$en_x + $en_width + $edge_gap}] [expr {$half_width - $edge_gap}]
 spread [ports {^clk_core$}] $pin_ver_layer south [expr {$half_width - 1}] [expr {$half_width + 1}]
 spread [ports {^res_}] $pin_ver_layer south [expr {$half_width + $edge_gap}] [expr {$ms_x - $edge_gap}]

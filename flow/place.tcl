@@ -33,6 +33,11 @@ estimate_parasitics -placement
 set_max_transition $max_slew_ns [current_design]
 repair_design -cap_margin $max_cap_margin
 
+# A second pass is needed because the buffers that the first one adds for
+# fanout can be left driving loads spread over the die, such as the SRAM test
+# buses, whose pins allow only 0.595 ns.
+repair_design -cap_margin $max_cap_margin
+
 # setup repair in functional mode
 set_case_analysis 0 [get_ports {test_mode scan_en bist_en}]
 estimate_parasitics -placement

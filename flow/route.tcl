@@ -47,14 +47,14 @@ foreach term [$block getBTerms] {
     if {[$term getIoType] ne "INPUT" || [$term getSigType] in {POWER GROUND}} {
         continue
     }
-    set box [[lindex [[lindex [$term getBPins] 0] getBoxes] 0] getBox]
+    set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {[$box xMin] == 0} {
         set x $inward
     } elseif {[$box yMin] == 0} {
         set y $inward
-    } elseif {[$box dx] > [$box dy]} {
+    } elseif {[$box getDX] > [$box getDY]} {
         set x [expr {$x - $inward}]
     } else {
         set y [expr {$y - $inward}]

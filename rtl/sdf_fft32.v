@@ -28,10 +28,131 @@ module sdf_fft32 #(
     localparam LAST = 2;
     localparam WRAP = 3;
 
-    localparam TABLE_SHIFT = 16 - W;
-    localparam TABLE_ROUND = (1 << TABLE_SHIFT) >> 1;
-    localparam TABLE_TIE = (TABLE_SHIFT > 0) ? 1 : 0;
-    localparam PRODUCT_ROUND = 1 << (W - 2);
+    // products are kept modulo 2**PW, which holds every rotated point exactly
+    localparam PW = 2 * W;
+    localparam DIGITS = (W + 2) / 2;
+    localparam KW = 2 * DIGITS;
+
+    // twiddle table
+    function signed [16:0] cosine16;
+        input [4:0] e;
+        reg [4:0] k;
+        reg [15:0] magnitude;
+        begin
+            k = e[4] ? 5'd0 - e : e;
+            case ((k > 5'd8) ? 5'd16 - k : k)
+                5'd0:    magnitude = 16'd32768;
+                5'd1:    magnitude = 16'd32138;
+                5'd2:    magnitude = 16'd30274;
+                5'd3:    magnitude = 16'd27246;
+                5'd4:    magnitude = 16'd23170;
+                5'd5:    magnitude = 16'd18205;
+                5'd6:    magnitude = 16'd12540;
+                5'd7:    magnitude = 16'd6393;
+                default: magnitude = 16'd0;
+            endcase
+            if (k > 5'd8) begin
+                cosine16 = -$signed({1'b0, magnitude});
+            end else begin
+                cosine16 = $signed({1'b0, magnitude});
+            end
+        end
+    endfunction
+
+    // ties away from zero keep the table symmetric
+    function signed [W:0] table_round;
+        input signed [16:0] value;
+        reg [16:0] magnitude;
+        begin
+            magnitude = value[16] ? -value : value;
+            if (W < 16) begin
+                magnitude = (magnitude + (17'd1 << (15 - W))) >> (16 - W);
+            end
+            table_round = value[16] ? -magnitude[W:0] : magnitude[W:0];
+        end
+    endfunction
+
+    function [4:0] exponent;
+        input [4:0] position;
+        begin
+            exponent = position[1:0] * {position[2], position[3], position[4]};
+        end
+    endfunction
+
+    // radix-4 digit of k at 2*i as {negative, two, one}
+    function [2:0] booth_digit;
+        input [KW-1:0] k;
+        input integer i;
+        reg high;
+        reg middle;
+        reg low;
+        begin
+            high = k[2*i+1];
+            middle = k[2*i];
+            low = (i == 0) ? 1'b0 : k[2*i-1];
+            booth_digit[0] = middle ^ low;
+            booth_digit[1] = (high & ~middle & ~low) | (~high & middle & low);
+            booth_digit[2] = high & ~(middle & low);
+        end
+    endfunction
+
+    // sum of the offsets that flipping the top bit of every row leaves behind
+    function [PW-1:0] booth_bias;
+        input integer top;
+        integer i;
+        begin
+            booth_bias = {PW{1'b0}};
+            for (i = 0; i < DIGITS; i = i + 1) begin
+                booth_bias = booth_bias - ({{PW-1{1'b0}}, 1'b1} << (top + 2 * i));
+            end
+        end
+    endfunction
+
+    // canonical signed digits of the w8 constant
+    localparam [W:0] W8_CONSTANT = table_round(17'sd23170);
+
+    function [1:0] csd_digit;
+        input integer position;
+        integer rest;
+        integer j;
+        integer digit;
+        begin
+            rest = W8_CONSTANT;
+            digit = 0;
+            for (j = 0; j <= position; j = j + 1) begin
+                if (rest % 2 == 0) begin
+                    digit = 0;
+                end else if (rest % 4 == 1) begin
+                    digit = 1;
+                end else begin
+                    digit = -1;
+                end
+                rest = (rest - digit) / 2;
+            end
+            csd_digit = (digit == 1) ? 2'b01 : (digit == -1) ? 2'b10 : 2'b00;
+        end
+    endfunction
+
+    function [PW-1:0] csd_bias;
+        input integer top;
+        integer j;
+        begin
+            csd_bias = {PW{1'b0}};
+            for (j = 0; j <= W; j = j + 1) begin
+                if (csd_digit(j) != 2'b00) begin
+                    csd_bias = csd_bias - ({{PW-1{1'b0}}, 1'b1} << (top + j));
+                end
+                if (csd_digit(j) == 2'b10) begin
+                    csd_bias = csd_bias + ({{PW-1{1'b0}}, 1'b1} << j);
+                end
+            end
+        end
+    endfunction
+
+    localparam [PW-1:0] ROUND_HALF = {{PW-1{1'b0}}, 1'b1} << (W - 2);
+    localparam [PW-1:0] W8_BIAS = csd_bias(W) + ROUND_HALF;
+    localparam [PW-1:0] K1_BIAS = booth_bias(W + 1) + ROUND_HALF;
+    localparam [PW-1:0] K2_BIAS = booth_bias(W);
 
     // pass control on the free clock
     reg       entering;
@@ -77,10 +198,23 @@ module sdf_fft32 #(
     // input swap and normalization
     wire [W-1:0] swap_re = in_inverse ? in_im : in_re;
     wire [W-1:0] swap_im = in_inverse ? in_re : in_im;
-    wire [W+14:0] wide_re = {{15{swap_re[W-1]}}, swap_re} << in_shift;
-    wire [W+14:0] wide_im = {{15{swap_im[W-1]}}, swap_im} << in_shift;
-    wire shift_wrap_re = (wide_re[W+14:W-1] != {16{wide_re[W+14]}});
-    wire shift_wrap_im = (wide_im[W+14:W-1] != {16{wide_im[W+14]}});
+    wire [W-1:0] shifted_re = swap_re << in_shift;
+    wire [W-1:0] shifted_im = swap_im << in_shift;
+
+    // a shift by s keeps the value when the top s+1 bits agree
+    wire [W-1:0] lost_bits;
+    wire         shift_past = (in_shift >= W);
+
+    genvar n;
+    generate
+        for (n = 0; n < W - 1; n = n + 1) begin : lost
+            assign lost_bits[n] = (in_shift >= W - 1 - n);
+        end
+    endgenerate
+    assign lost_bits[W-1] = 1'b0;
+
+    wire shift_wrap_re = |((swap_re ^ {W{swap_re[W-1]}}) & lost_bits) | (shift_past & swap_re[W-1]);
+    wire shift_wrap_im = |((swap_im ^ {W{swap_im[W-1]}}) & lost_bits) | (shift_past & swap_im[W-1]);
 
     reg [W-1:0] input_re;
     reg [W-1:0] input_im;
@@ -90,8 +224,8 @@ module sdf_fft32 #(
     reg         pass_inverse;
 
     always @(posedge gated_clk) begin
-        input_re <= wide_re[W-1:0];
-        input_im <= wide_im[W-1:0];
+        input_re <= shifted_re;
+        input_im <= shifted_im;
         if (start) begin
             input_pos <= 5'd0;
             pass_halve <= in_halve;
@@ -139,6 +273,7 @@ module sdf_fft32 #(
     assign feed_pos[24:20] = result_pos[19:15];
 
     genvar s;
+    genvar i;
     generate
         for (s = 0; s < 5; s = s + 1) begin : stage
             localparam SPAN = 16 >> s;
@@ -158,7 +293,6 @@ module sdf_fft32 #(
             wire [W-1:0] a_im = line_im[SPAN*W-1 -: W];
             wire [3:0]   a_tag = line_tag[SPAN*4-1 -: 4];
 
-            // b times -j: swap b and exchange sum and difference on the imaginary part
             wire turn;
             if (s == 1) begin : turn_stage2
                 assign turn = b_pos[4];
@@ -170,18 +304,40 @@ module sdf_fft32 #(
                 assign turn = 1'b0;
             end
 
-            wire [W-1:0] c_re = turn ? b_im : b_re;
-            wire [W-1:0] c_im = turn ? b_re : b_im;
+            // b times -j is (b_im, -b_re), so the imaginary part adds the inverse of b_re and a carry
+            wire [W:0] a_re_wide = {a_re[W-1], a_re};
+            wire [W:0] a_im_wide = {a_im[W-1], a_im};
+            wire [W:0] c_re = turn ? {b_im[W-1], b_im} : {b_re[W-1], b_re};
+            wire [W:0] c_im = turn ? ~{b_re[W-1], b_re} : {b_im[W-1], b_im};
 
-            wire [W:0] sum_re = {a_re[W-1], a_re} + {c_re[W-1], c_re};
-            wire [W:0] sum_im = {a_im[W-1], a_im} + {c_im[W-1], c_im};
-            wire [W:0] diff_re = {a_re[W-1], a_re} - {c_re[W-1], c_re};
-            wire [W:0] diff_im = {a_im[W-1], a_im} - {c_im[W-1], c_im};
+            // ripple sum and difference, sharing the half sums
+            wire [W+1:0] carry_top_re;
+            wire [W+1:0] carry_bottom_re;
+            wire [W+1:0] carry_top_im;
+            wire [W+1:0] carry_bottom_im;
+            wire [W:0]   top_re;
+            wire [W:0]   bottom_re;
+            wire [W:0]   top_im;
+            wire [W:0]   bottom_im;
 
-            wire [W:0] top_re = sum_re;
-            wire [W:0] top_im = turn ? diff_im : sum_im;
-            wire [W:0] bottom_re = diff_re;
-            wire [W:0] bottom_im = turn ? sum_im : diff_im;
+            assign carry_top_re[0] = 1'b0;
+            assign carry_bottom_re[0] = 1'b1;
+            assign carry_top_im[0] = turn;
+            assign carry_bottom_im[0] = ~turn;
+
+            for (i = 0; i <= W; i = i + 1) begin : ripple
+                wire half_re = a_re_wide[i] ^ c_re[i];
+                wire half_im = a_im_wide[i] ^ c_im[i];
+
+                assign top_re[i] = half_re ^ carry_top_re[i];
+                assign carry_top_re[i+1] = (a_re_wide[i] & c_re[i]) | (carry_top_re[i] & half_re);
+                assign bottom_re[i] = ~half_re ^ carry_bottom_re[i];
+                assign carry_bottom_re[i+1] = (a_re_wide[i] & ~c_re[i]) | (carry_bottom_re[i] & ~half_re);
+                assign top_im[i] = half_im ^ carry_top_im[i];
+                assign carry_top_im[i+1] = (a_im_wide[i] & c_im[i]) | (carry_top_im[i] & half_im);
+                assign bottom_im[i] = ~half_im ^ carry_bottom_im[i];
+                assign carry_bottom_im[i+1] = (a_im_wide[i] & ~c_im[i]) | (carry_bottom_im[i] & ~half_im);
+            end
 
             // halving ORs the dropped bit into the new lsb
             reg halve;
@@ -275,22 +431,43 @@ module sdf_fft32 #(
         end
     endgenerate
 
-    // w8 rotation, two stages
+    // w8 rotation, pre-adds then a constant product by shifts and adds
     wire [W-1:0] w8_x = result_re[2*W-1:W];
     wire [W-1:0] w8_y = result_im[2*W-1:W];
     wire [4:0]   w8_pos_in = result_pos[9:5];
 
-    reg signed [W:0] w8_sum;
-    reg signed [W:0] w8_diff;
-    reg [W-1:0]      w8_re;
-    reg [W-1:0]      w8_im;
-    reg              w8_rotate;
-    reg [3:0]        w8_tag;
-    reg [4:0]        w8_pos;
+    wire [W:0]   w8_x_wide = {w8_x[W-1], w8_x};
+    wire [W:0]   w8_y_wide = {w8_y[W-1], w8_y};
+    wire [W+1:0] w8_carry_sum;
+    wire [W+1:0] w8_carry_diff;
+    wire [W:0]   w8_sum_next;
+    wire [W:0]   w8_diff_next;
+
+    assign w8_carry_sum[0] = 1'b0;
+    assign w8_carry_diff[0] = 1'b1;
+
+    generate
+        for (i = 0; i <= W; i = i + 1) begin : w8_ripple
+            wire half = w8_y_wide[i] ^ w8_x_wide[i];
+
+            assign w8_sum_next[i] = half ^ w8_carry_sum[i];
+            assign w8_carry_sum[i+1] = (w8_y_wide[i] & w8_x_wide[i]) | (w8_carry_sum[i] & half);
+            assign w8_diff_next[i] = ~half ^ w8_carry_diff[i];
+            assign w8_carry_diff[i+1] = (w8_y_wide[i] & ~w8_x_wide[i]) | (w8_carry_diff[i] & ~half);
+        end
+    endgenerate
+
+    reg [W:0]   w8_sum;
+    reg [W:0]   w8_diff;
+    reg [W-1:0] w8_re;
+    reg [W-1:0] w8_im;
+    reg         w8_rotate;
+    reg [3:0]   w8_tag;
+    reg [4:0]   w8_pos;
 
     always @(posedge gated_clk) begin
-        w8_sum <= {w8_x[W-1], w8_x} + {w8_y[W-1], w8_y};
-        w8_diff <= {w8_y[W-1], w8_y} - {w8_x[W-1], w8_x};
+        w8_sum <= w8_sum_next;
+        w8_diff <= w8_diff_next;
         w8_re <= w8_x;
         w8_im <= w8_y;
         w8_rotate <= w8_pos_in[4] & w8_pos_in[2];
@@ -305,14 +482,32 @@ module sdf_fft32 #(
         end
     end
 
-    wire signed [16:0] w8_constant16 = 17'sd23170;
-    wire signed [W:0]  w8_constant = (w8_constant16 + TABLE_ROUND) >>> TABLE_SHIFT;
-    wire signed [2*W+1:0] w8_product_re = w8_sum * w8_constant + PRODUCT_ROUND;
-    wire signed [2*W+1:0] w8_product_im = w8_diff * w8_constant + PRODUCT_ROUND;
-    wire [W+2:0] w8_rounded_re = w8_product_re[2*W+1:W-1];
-    wire [W+2:0] w8_rounded_im = w8_product_im[2*W+1:W-1];
-    wire w8_wrap = (w8_rounded_re[W+2:W-1] != {4{w8_rounded_re[W+2]}})
-                 | (w8_rounded_im[W+2:W-1] != {4{w8_rounded_im[W+2]}});
+    // every row has its top bit flipped, and the bias takes the offsets back out
+    wire [W:0] w8_sum_flipped = w8_sum ^ {1'b1, {W{1'b0}}};
+    wire [W:0] w8_diff_flipped = w8_diff ^ {1'b1, {W{1'b0}}};
+
+    reg [PW-1:0] w8_product_re;
+    reg [PW-1:0] w8_product_im;
+    integer j;
+
+    always @(*) begin
+        w8_product_re = W8_BIAS;
+        w8_product_im = W8_BIAS;
+        for (j = 0; j <= W; j = j + 1) begin
+            if (csd_digit(j) == 2'b01) begin
+                w8_product_re = w8_product_re + ({{PW-W-1{1'b0}}, w8_sum_flipped} << j);
+                w8_product_im = w8_product_im + ({{PW-W-1{1'b0}}, w8_diff_flipped} << j);
+            end
+            if (csd_digit(j) == 2'b10) begin
+                w8_product_re = w8_product_re + ({{PW-W-1{1'b0}}, ~w8_sum_flipped} << j);
+                w8_product_im = w8_product_im + ({{PW-W-1{1'b0}}, ~w8_diff_flipped} << j);
+            end
+        end
+    end
+
+    wire [W:0] w8_rounded_re = w8_product_re[PW-1:W-1];
+    wire [W:0] w8_rounded_im = w8_product_im[PW-1:W-1];
+    wire w8_wrap = (w8_rounded_re[W] ^ w8_rounded_re[W-1]) | (w8_rounded_im[W] ^ w8_rounded_im[W-1]);
 
     reg [W-1:0] rotated_re;
     reg [W-1:0] rotated_im;
@@ -338,89 +533,53 @@ module sdf_fft32 #(
     assign feed_tag[11:8] = rotated_tag;
     assign feed_pos[14:10] = rotated_pos;
 
-    // twiddle rotation, three stages with three multipliers
+    // twiddle rotation with three products: re = (x+y)*C - y*(C+S), im = (x+y)*C + x*(S-C)
     wire [W-1:0] twiddle_x = result_re[3*W-1:2*W];
     wire [W-1:0] twiddle_y = result_im[3*W-1:2*W];
     wire [4:0]   twiddle_pos_in = result_pos[14:10];
 
-    reg signed [16:0] cosine16;
-    reg signed [16:0] sine16;
+    wire [W:0]   twiddle_x_wide = {twiddle_x[W-1], twiddle_x};
+    wire [W:0]   twiddle_y_wide = {twiddle_y[W-1], twiddle_y};
+    wire [W+1:0] twiddle_carry;
+    wire [W:0]   twiddle_xy_next;
 
-    always @(*) begin
-        case (twiddle_pos_in)
-            5'd5:    cosine16 = 17'sd23170;
-            5'd6:    cosine16 = 17'sd0;
-            5'd7:    cosine16 = -17'sd23170;
-            5'd9:    cosine16 = 17'sd30274;
-            5'd10:   cosine16 = 17'sd23170;
-            5'd11:   cosine16 = 17'sd12540;
-            5'd13:   cosine16 = 17'sd12540;
-            5'd14:   cosine16 = -17'sd23170;
-            5'd15:   cosine16 = -17'sd30274;
-            5'd17:   cosine16 = 17'sd32138;
-            5'd18:   cosine16 = 17'sd30274;
-            5'd19:   cosine16 = 17'sd27246;
-            5'd21:   cosine16 = 17'sd18205;
-            5'd22:   cosine16 = -17'sd12540;
-            5'd23:   cosine16 = -17'sd32138;
-            5'd25:   cosine16 = 17'sd27246;
-            5'd26:   cosine16 = 17'sd12540;
-            5'd27:   cosine16 = -17'sd6393;
-            5'd29:   cosine16 = 17'sd6393;
-            5'd30:   cosine16 = -17'sd30274;
-            5'd31:   cosine16 = -17'sd18205;
-            default: cosine16 = 17'sd32768;
-        endcase
-    end
+    assign twiddle_carry[0] = 1'b0;
 
-    always @(*) begin
-        case (twiddle_pos_in)
-            5'd5:    sine16 = -17'sd23170;
-            5'd6:    sine16 = -17'sd32768;
-            5'd7:    sine16 = -17'sd23170;
-            5'd9:    sine16 = -17'sd12540;
-            5'd10:   sine16 = -17'sd23170;
-            5'd11:   sine16 = -17'sd30274;
-            5'd13:   sine16 = -17'sd30274;
-            5'd14:   sine16 = -17'sd23170;
-            5'd15:   sine16 = 17'sd12540;
-            5'd17:   sine16 = -17'sd6393;
-            5'd18:   sine16 = -17'sd12540;
-            5'd19:   sine16 = -17'sd18205;
-            5'd21:   sine16 = -17'sd27246;
-            5'd22:   sine16 = -17'sd30274;
-            5'd23:   sine16 = -17'sd6393;
-            5'd25:   sine16 = -17'sd18205;
-            5'd26:   sine16 = -17'sd30274;
-            5'd27:   sine16 = -17'sd32138;
-            5'd29:   sine16 = -17'sd32138;
-            5'd30:   sine16 = -17'sd12540;
-            5'd31:   sine16 = 17'sd27246;
-            default: sine16 = 17'sd0;
-        endcase
-    end
+    generate
+        for (i = 0; i <= W; i = i + 1) begin : twiddle_ripple
+            wire half = twiddle_x_wide[i] ^ twiddle_y_wide[i];
 
-    // exponent zero multiplies by 2**(W-1), which is exact
-    // ties round away from zero, as for the w8 constant
-    wire signed [W:0] cosine = (cosine16 + TABLE_ROUND - (cosine16[16] ? TABLE_TIE : 0)) >>> TABLE_SHIFT;
-    wire signed [W:0] sine = (sine16 + TABLE_ROUND - (sine16[16] ? TABLE_TIE : 0)) >>> TABLE_SHIFT;
+            assign twiddle_xy_next[i] = half ^ twiddle_carry[i];
+            assign twiddle_carry[i+1] = (twiddle_x_wide[i] & twiddle_y_wide[i]) | (twiddle_carry[i] & half);
+        end
+    endgenerate
 
-    reg signed [W:0]   twiddle_xy;
-    reg signed [W:0]   twiddle_xs;
-    reg signed [W:0]   twiddle_ys;
-    reg signed [W+1:0] twiddle_c;
-    reg signed [W+1:0] twiddle_c_plus_s;
-    reg signed [W+1:0] twiddle_s_minus_c;
+    // radix-4 digits of the three factors, from a table of the position
+    wire signed [W:0]    cosine = table_round(cosine16(exponent(twiddle_pos_in)));
+    wire signed [W:0]    sine = -table_round(cosine16(exponent(twiddle_pos_in) + 5'd24));
+    wire signed [KW-1:0] factor_1 = cosine;
+    wire signed [KW-1:0] factor_2 = -(cosine + sine);
+    wire signed [KW-1:0] factor_3 = sine - cosine;
+
+    reg [W:0]          twiddle_xy;
+    reg [W-1:0]        twiddle_xs;
+    reg [W-1:0]        twiddle_ys;
+    reg [3*DIGITS-1:0] digits_1;
+    reg [3*DIGITS-1:0] digits_2;
+    reg [3*DIGITS-1:0] digits_3;
     reg [3:0]          twiddle_tag;
     reg [4:0]          twiddle_pos;
+    integer d;
 
     always @(posedge gated_clk) begin
-        twiddle_xy <= {twiddle_x[W-1], twiddle_x} + {twiddle_y[W-1], twiddle_y};
-        twiddle_xs <= {twiddle_x[W-1], twiddle_x};
-        twiddle_ys <= {twiddle_y[W-1], twiddle_y};
-        twiddle_c <= {cosine[W], cosine};
-        twiddle_c_plus_s <= {cosine[W], cosine} + {sine[W], sine};
-        twiddle_s_minus_c <= {sine[W], sine} - {cosine[W], cosine};
+        twiddle_xy <= twiddle_xy_next;
+        twiddle_xs <= twiddle_x;
+        twiddle_ys <= twiddle_y;
+        for (d = 0; d < DIGITS; d = d + 1) begin
+            digits_1[3*d +: 3] <= booth_digit(factor_1, d);
+            digits_2[3*d +: 3] <= booth_digit(factor_2, d);
+            digits_3[3*d +: 3] <= booth_digit(factor_3, d);
+        end
         twiddle_pos <= twiddle_pos_in;
     end
 
@@ -432,32 +591,48 @@ module sdf_fft32 #(
         end
     end
 
-    // each product is taken in two halves of the constant, so no stage holds a full multiplier
-    localparam SPLIT = 9;
+    // radix-4 rows with their top bit flipped, the negative digits add one at the row's lsb
+    wire [W+1:0] xy_one = {twiddle_xy[W], twiddle_xy};
+    wire [W+1:0] xy_two = {twiddle_xy, 1'b0};
+    wire [W:0]   xs_one = {twiddle_xs[W-1], twiddle_xs};
+    wire [W:0]   xs_two = {twiddle_xs, 1'b0};
+    wire [W:0]   ys_one = {twiddle_ys[W-1], twiddle_ys};
+    wire [W:0]   ys_two = {twiddle_ys, 1'b0};
 
-    wire signed [W+1-SPLIT:0] c_high = twiddle_c[W+1:SPLIT];
-    wire signed [W+1-SPLIT:0] c_plus_s_high = twiddle_c_plus_s[W+1:SPLIT];
-    wire signed [W+1-SPLIT:0] s_minus_c_high = twiddle_s_minus_c[W+1:SPLIT];
-    wire signed [SPLIT:0]     c_low = {1'b0, twiddle_c[SPLIT-1:0]};
-    wire signed [SPLIT:0]     c_plus_s_low = {1'b0, twiddle_c_plus_s[SPLIT-1:0]};
-    wire signed [SPLIT:0]     s_minus_c_low = {1'b0, twiddle_s_minus_c[SPLIT-1:0]};
+    reg [PW-1:0] product_1;
+    reg [PW-1:0] product_2;
+    reg [PW-1:0] product_3;
+    reg [W+1:0]  row_1;
+    reg [W:0]    row_2;
+    reg [W:0]    row_3;
 
-    reg signed [2*W+2-SPLIT:0] part_1_high;
-    reg signed [2*W+2-SPLIT:0] part_2_high;
-    reg signed [2*W+2-SPLIT:0] part_3_high;
-    reg signed [W+SPLIT+1:0]   part_1_low;
-    reg signed [W+SPLIT+1:0]   part_2_low;
-    reg signed [W+SPLIT+1:0]   part_3_low;
-    reg [3:0]                  product_tag;
-    reg [4:0]                  product_pos;
+    always @(*) begin
+        product_1 = K1_BIAS;
+        product_2 = K2_BIAS;
+        product_3 = K2_BIAS;
+        for (d = 0; d < DIGITS; d = d + 1) begin
+            row_1 = ({W+2{digits_1[3*d]}} & xy_one) | ({W+2{digits_1[3*d+1]}} & xy_two);
+            row_1 = row_1 ^ {~digits_1[3*d+2], {W+1{digits_1[3*d+2]}}};
+            row_2 = ({W+1{digits_2[3*d]}} & ys_one) | ({W+1{digits_2[3*d+1]}} & ys_two);
+            row_2 = row_2 ^ {~digits_2[3*d+2], {W{digits_2[3*d+2]}}};
+            row_3 = ({W+1{digits_3[3*d]}} & xs_one) | ({W+1{digits_3[3*d+1]}} & xs_two);
+            row_3 = row_3 ^ {~digits_3[3*d+2], {W{digits_3[3*d+2]}}};
+            product_1 = product_1 + ({{PW-W-2{1'b0}}, row_1} << (2 * d)) + ({{PW-1{1'b0}}, digits_1[3*d+2]} << (2 * d));
+            product_2 = product_2 + ({{PW-W-1{1'b0}}, row_2} << (2 * d)) + ({{PW-1{1'b0}}, digits_2[3*d+2]} << (2 * d));
+            product_3 = product_3 + ({{PW-W-1{1'b0}}, row_3} << (2 * d)) + ({{PW-1{1'b0}}, digits_3[3*d+2]} << (2 * d));
+        end
+    end
+
+    reg [PW-1:0] part_1;
+    reg [PW-1:0] part_2;
+    reg [PW-1:0] part_3;
+    reg [3:0]    product_tag;
+    reg [4:0]    product_pos;
 
     always @(posedge gated_clk) begin
-        part_1_high <= twiddle_xy * c_high;
-        part_2_high <= twiddle_ys * c_plus_s_high;
-        part_3_high <= twiddle_xs * s_minus_c_high;
-        part_1_low <= twiddle_xy * c_low;
-        part_2_low <= twiddle_ys * c_plus_s_low;
-        part_3_low <= twiddle_xs * s_minus_c_low;
+        part_1 <= product_1;
+        part_2 <= product_2;
+        part_3 <= product_3;
         product_pos <= twiddle_pos;
     end
 
@@ -469,12 +644,12 @@ module sdf_fft32 #(
         end
     end
 
-    wire signed [2*W+3:0] twiddle_sum_re = ((part_1_high - part_2_high) <<< SPLIT) + part_1_low - part_2_low + PRODUCT_ROUND;
-    wire signed [2*W+3:0] twiddle_sum_im = ((part_1_high + part_3_high) <<< SPLIT) + part_1_low + part_3_low + PRODUCT_ROUND;
-    wire [W+4:0] twiddle_rounded_re = twiddle_sum_re[2*W+3:W-1];
-    wire [W+4:0] twiddle_rounded_im = twiddle_sum_im[2*W+3:W-1];
-    wire twiddle_wrap = (twiddle_rounded_re[W+4:W-1] != {6{twiddle_rounded_re[W+4]}})
-                      | (twiddle_rounded_im[W+4:W-1] != {6{twiddle_rounded_im[W+4]}});
+    wire [PW-1:0] twiddle_sum_re = part_1 + part_2;
+    wire [PW-1:0] twiddle_sum_im = part_1 + part_3;
+    wire [W:0]    twiddle_rounded_re = twiddle_sum_re[PW-1:W-1];
+    wire [W:0]    twiddle_rounded_im = twiddle_sum_im[PW-1:W-1];
+    wire twiddle_wrap = (twiddle_rounded_re[W] ^ twiddle_rounded_re[W-1])
+                      | (twiddle_rounded_im[W] ^ twiddle_rounded_im[W-1]);
 
     reg [W-1:0] turned_re;
     reg [W-1:0] turned_im;

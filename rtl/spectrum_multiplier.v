@@ -328,6 +328,31 @@ module spectrum_multiplier #(
         tag_parity <= {tag_parity[1:0], read_parity};
     end
 
+    // radix-4 digit of three factor bits as {negative, two, one}
+    function [2:0] booth_digit;
+        input [2:0] bits;
+        begin
+            booth_digit[0] = bits[1] ^ bits[0];
+            booth_digit[1] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+            booth_digit[2] = bits[2] & ~(bits[1] & bits[0]);
+        end
+    endfunction
+
+    // offsets left by flipping the top bit of every row
+    function [PW-1:0] booth_bias;
+        input integer top;
+        integer i;
+        begin
+            booth_bias = {PW{1'b0}};
+            for (i = 0; i < 9; i = i + 1) begin
+                booth_bias = booth_bias - ({{PW-1{1'b0}}, 1'b1} << (top + 2 * i));
+            end
+        end
+    endfunction
+
+    localparam [PW-1:0] BIAS_1 = booth_bias(W + 1);
+    localparam [PW-1:0] BIAS_2 = booth_bias(W);
+
     // product shift of the pass
     reg  signed [7:0]  shift_b;
     reg  [5:0]         shift_d;
@@ -337,21 +362,33 @@ module spectrum_multiplier #(
     wire signed [7:0]  shift_pass = mask_mode ? mask_shift : template_shift;
     wire signed [7:0]  shift_clamped = (shift_pass > SHIFT_MAX) ? SHIFT_MAX : shift_pass;
 
-    integer position;
+    // the rounding half at bit b-1 and every bit from b+W-1 up, as shifted constants
+    wire [7:0] round_place = shift_b - 8'sd1;
+    wire [7:0] keep_place = shift_b + W - 1;
 
     always @(posedge clk) begin
         shift_b <= shift_clamped;
         shift_d <= shift_b + EXTEND;
-        for (position = 0; position < PW; position = position + 1) begin
-            round_value[position] <= (shift_b == position + 1);
-            keep_mask[position]   <= (position >= shift_b + W - 1);
-        end
+        round_value <= (shift_b > 0) ? ({{PW-1{1'b0}}, 1'b1} << round_place) : {PW{1'b0}};
+        keep_mask <= {PW{1'b1}} << keep_place;
     end
 
     // stage 1: operands and pre-adds
+    // the factor word has its own one-hot select, to keep the load on the parity flop low
+    reg  [3:0]  factor_select;
+
+    wire        mask_mode_next = store_start | (mask_mode & ~product_start);
+
+    always @(posedge clk) begin
+        factor_select[0] <= ~tag_parity[1] & ~mask_mode_next;
+        factor_select[1] <= ~tag_parity[1] & mask_mode_next;
+        factor_select[2] <= tag_parity[1] & ~mask_mode_next;
+        factor_select[3] <= tag_parity[1] & mask_mode_next;
+    end
+
     wire [31:0] z_word = tag_parity[2] ? ms1_rdata : ms0_rdata;
-    wire [63:0] t_word = tag_parity[2] ? ts1_rdata : ts0_rdata;
-    wire [31:0] x_word = mask_mode ? t_word[63:32] : t_word[31:0];
+    wire [31:0] x_word = ({32{factor_select[0]}} & ts0_rdata[31:0]) | ({32{factor_select[1]}} & ts0_rdata[63:32])
+                       | ({32{factor_select[2]}} & ts1_rdata[31:0]) | ({32{factor_select[3]}} & ts1_rdata[63:32]);
 
     wire signed [W-1:0] z_re = z_word[W-1:0];
     wire signed [W-1:0] z_im = z_word[W+15:16];
@@ -379,36 +416,64 @@ module spectrum_multiplier #(
         s1_x_sum  <= x_re + x_im;
     end
 
-    // stage 2: partial products, the 17-bit factor split at bit 9
-    reg                  s2_valid;
-    reg                  s2_first;
-    reg                  s2_last;
-    reg  signed [W+9:0]  s2_k1_low;
-    reg  signed [W+8:0]  s2_k1_high;
-    reg  signed [W+9:0]  s2_k2_low;
-    reg  signed [W+8:0]  s2_k2_high;
-    reg  signed [W+9:0]  s2_k3_low;
-    reg  signed [W+8:0]  s2_k3_high;
+    // stage 2: three products, the factor of stored spectrum taken in radix-4 digits
+    reg [PW-1:0] product_1;
+    reg [PW-1:0] product_2;
+    reg [PW-1:0] product_3;
+    reg [W+1:0]  row_1;
+    reg [W:0]    row_2;
+    reg [W:0]    row_3;
+    reg [2:0]    digit_1;
+    reg [2:0]    digit_2;
+    reg [2:0]    digit_3;
+    integer      d;
 
-    always @(posedge clk) begin
-        s2_first   <= s1_first;
-        s2_last    <= s1_last;
-        s2_k1_low  <= s1_z_sum * $signed({1'b0, s1_x_re[8:0]});
-        s2_k1_high <= s1_z_sum * $signed(s1_x_re[16:9]);
-        s2_k2_low  <= s1_z_re * $signed({1'b0, s1_x_diff[8:0]});
-        s2_k2_high <= s1_z_re * $signed(s1_x_diff[16:9]);
-        s2_k3_low  <= s1_z_im * $signed({1'b0, s1_x_sum[8:0]});
-        s2_k3_high <= s1_z_im * $signed(s1_x_sum[16:9]);
+    wire [W+1:0] sum_one = {s1_z_sum[W], s1_z_sum};
+    wire [W+1:0] sum_two = {s1_z_sum, 1'b0};
+    wire [W:0]   re_one = {s1_z_re[W-1], s1_z_re};
+    wire [W:0]   re_two = {s1_z_re, 1'b0};
+    wire [W:0]   im_one = {s1_z_im[W-1], s1_z_im};
+    wire [W:0]   im_two = {s1_z_im, 1'b0};
+    wire [18:0]  factor_1 = {s1_x_re[16], s1_x_re, 1'b0};
+    wire [18:0]  factor_2 = {s1_x_diff[16], s1_x_diff, 1'b0};
+    wire [18:0]  factor_3 = {s1_x_sum[16], s1_x_sum, 1'b0};
+
+    always @(*) begin
+        product_1 = BIAS_1;
+        product_2 = BIAS_2;
+        product_3 = BIAS_2;
+        for (d = 0; d < 9; d = d + 1) begin
+            digit_1 = booth_digit(factor_1[2*d +: 3]);
+            digit_2 = booth_digit(factor_2[2*d +: 3]);
+            digit_3 = booth_digit(factor_3[2*d +: 3]);
+            row_1 = ({W+2{digit_1[0]}} & sum_one) | ({W+2{digit_1[1]}} & sum_two);
+            row_1 = row_1 ^ {~digit_1[2], {W+1{digit_1[2]}}};
+            row_2 = ({W+1{digit_2[0]}} & re_one) | ({W+1{digit_2[1]}} & re_two);
+            row_2 = row_2 ^ {~digit_2[2], {W{digit_2[2]}}};
+            row_3 = ({W+1{digit_3[0]}} & im_one) | ({W+1{digit_3[1]}} & im_two);
+            row_3 = row_3 ^ {~digit_3[2], {W{digit_3[2]}}};
+            product_1 = product_1 + ({{PW-W-2{1'b0}}, row_1} << (2 * d)) + ({{PW-1{1'b0}}, digit_1[2]} << (2 * d));
+            product_2 = product_2 + ({{PW-W-1{1'b0}}, row_2} << (2 * d)) + ({{PW-1{1'b0}}, digit_2[2]} << (2 * d));
+            product_3 = product_3 + ({{PW-W-1{1'b0}}, row_3} << (2 * d)) + ({{PW-1{1'b0}}, digit_3[2]} << (2 * d));
+        end
     end
 
-    // stage 3: real and imaginary sums with the rounding half, one carry chain each
-    wire signed [PW-1:0] k1_low = s2_k1_low;
-    wire signed [PW-1:0] k1_high = s2_k1_high;
-    wire signed [PW-1:0] k2_low = s2_k2_low;
-    wire signed [PW-1:0] k2_high = s2_k2_high;
-    wire signed [PW-1:0] k3_low = s2_k3_low;
-    wire signed [PW-1:0] k3_high = s2_k3_high;
+    reg                 s2_valid;
+    reg                 s2_first;
+    reg                 s2_last;
+    reg  [PW-1:0]       s2_k1;
+    reg  [PW-1:0]       s2_k2;
+    reg  [PW-1:0]       s2_k3;
 
+    always @(posedge clk) begin
+        s2_first <= s1_first;
+        s2_last  <= s1_last;
+        s2_k1    <= product_1;
+        s2_k2    <= product_2;
+        s2_k3    <= product_3;
+    end
+
+    // stage 3: real and imaginary sums with the rounding half
     reg                  s3_valid;
     reg                  s3_first;
     reg                  s3_last;
@@ -418,15 +483,26 @@ module spectrum_multiplier #(
     always @(posedge clk) begin
         s3_first <= s2_first;
         s3_last  <= s2_last;
-        s3_re    <= k1_low + (k1_high <<< 9) - k3_low - (k3_high <<< 9) + $signed(round_value);
-        s3_im    <= k1_low + (k1_high <<< 9) + k2_low + (k2_high <<< 9) + $signed(round_value);
+        s3_re    <= s2_k1 - s2_k3 + round_value;
+        s3_im    <= s2_k1 + s2_k2 + round_value;
     end
 
     // stage 4: shift, wrap and overflow
+    // the shifter takes its largest step first, so every step keeps only the bits that can still reach the output
     wire signed [TW-1:0] re_wide = {s3_re, {EXTEND{1'b0}}};
     wire signed [TW-1:0] im_wide = {s3_im, {EXTEND{1'b0}}};
-    wire signed [TW-1:0] re_shifted = re_wide >>> shift_d;
-    wire signed [TW-1:0] im_shifted = im_wide >>> shift_d;
+    wire [W+30:0] re_step32 = shift_d[5] ? re_wide >>> 32 : re_wide;
+    wire [W+30:0] im_step32 = shift_d[5] ? im_wide >>> 32 : im_wide;
+    wire [W+14:0] re_step16 = shift_d[4] ? re_step32[W+30:16] : re_step32[W+14:0];
+    wire [W+14:0] im_step16 = shift_d[4] ? im_step32[W+30:16] : im_step32[W+14:0];
+    wire [W+6:0]  re_step8 = shift_d[3] ? re_step16[W+14:8] : re_step16[W+6:0];
+    wire [W+6:0]  im_step8 = shift_d[3] ? im_step16[W+14:8] : im_step16[W+6:0];
+    wire [W+2:0]  re_step4 = shift_d[2] ? re_step8[W+6:4] : re_step8[W+2:0];
+    wire [W+2:0]  im_step4 = shift_d[2] ? im_step8[W+6:4] : im_step8[W+2:0];
+    wire [W:0]    re_step2 = shift_d[1] ? re_step4[W+2:2] : re_step4[W:0];
+    wire [W:0]    im_step2 = shift_d[1] ? im_step4[W+2:2] : im_step4[W:0];
+    wire [W-1:0]  re_shifted = shift_d[0] ? re_step2[W:1] : re_step2[W-1:0];
+    wire [W-1:0]  im_shifted = shift_d[0] ? im_step2[W:1] : im_step2[W-1:0];
     wire [PW-1:0]        re_code_sum = s3_re ^ {PW{s3_re[PW-1]}};
     wire [PW-1:0]        im_code_sum = s3_im ^ {PW{s3_im[PW-1]}};
     wire                 wrapped = |((re_code_sum | im_code_sum) & keep_mask);

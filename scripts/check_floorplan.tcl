@@ -210,7 +210,8 @@ set sides {
     {^map_} west
     {^tpl_} notch
     {^clk_core$} corner
-    {^(res_|reg_|bist_|scan_|test_mode$|clk_ctrl$|rst_)} south
+    {^(clk_ctrl$|rst_)} near_corner
+    {^(res_|reg_|bist_|scan_|test_mode$)} south
 }
 set problems {}
 foreach term [$block getBTerms] {
@@ -239,6 +240,7 @@ foreach term [$block getBTerms] {
             west {set good [expr {[$box xMin] == 0}]}
             south {set good [expr {[$box yMin] == 0}]}
             corner {set good [expr {[$box yMin] == 0 && abs(([$box xMin] + [$box xMax]) / 2 - $half_width) <= 50 * $dbu}]}
+            near_corner {set good [expr {[$box yMin] == 0 && abs(([$box xMin] + [$box xMax]) / 2 - $half_width) <= 150 * $dbu}]}
             notch {set good [expr {([$box xMax] == $half_width && [$box yMin] >= $half_height)
                 || ([$box yMax] == $half_height && [$box xMin] >= $half_width)}]}
         }
@@ -525,19 +527,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {$length == 0} {
         lappend problems "chain $chain is empty"
     }
+    # the first stage of a synchronizer takes its D from the other clock
     if {$last ne ""} {
-        set loads 0
-        set single_flop 0
-        foreach term [[[$last findITerm Q] getNet] getITerms] {
-            if {[$term isInputSignal]} {
-                incr loads
-                if {[[$term getMTerm] getName] eq "D"} {
-                    set single_flop 1
-                }
+        set source [driver_of [through_buffers [[$last findITerm D] getNet]]]
+        if {$source ne "" && [[$source getMTerm] getName] eq "Q"} {
+            set source_port [clock_port [[[$source getInst] findITerm CLK] getNet]]
+            if {$source_port ne $domain} {
+                lappend problems "chain $chain ends on [$last getName], the first stage of a synchronizer"
             }
-        }
-        if {$single_flop && $loads == 2} {
-            lappend problems "chain $chain ends on [$last getName], which feeds a single flop"
         }
     }
     puts "chain $chain: $length flops on $domain"

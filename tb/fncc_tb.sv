@@ -127,7 +127,6 @@ module fncc_tb;
   // error reporting
 
   longint cycle = 0;
-  longint ctrl_cycle = 0;
   int errors = 0;
 
   function automatic void fail(string message);
@@ -298,16 +297,11 @@ module fncc_tb;
 
   longint tile_first [MAX_REGIONS][MAX_TILES];
   longint tile_last [MAX_REGIONS][MAX_TILES];
-  longint tile_record [MAX_REGIONS][MAX_TILES];
   bit tile_done [MAX_REGIONS][MAX_TILES];
   int tile_beats [MAX_REGIONS][MAX_TILES];
   int template_beats [MAX_REGIONS];
   bit tile_recorded [MAX_REGIONS][MAX_TILES];
-  bit region_started [MAX_REGIONS];
-  bit template_done [MAX_REGIONS];
-  longint template_last [MAX_REGIONS];
   bit region_done [MAX_REGIONS];
-  longint region_record [MAX_REGIONS];
   int latency_max = 0;
 
   int bist_high_edges = 0;
@@ -529,7 +523,7 @@ module fncc_tb;
           tile_first[map_job.region][map_job.tile] = cycle;
           map_tile_start = cycle;
         end
-        else if (cycle - map_tile_start < 8 * (map_job_beats - 1)) begin
+        else if (cycle - map_tile_start < longint'(8 * (map_job_beats - 1))) begin
           fail($sformatf("map beat %0d taken %0d cycles after beat 0", map_job_beats, cycle - map_tile_start));
         end
         map_job_beats++;
@@ -562,19 +556,13 @@ module fncc_tb;
     if (tpl_xfer) begin
       tpl_beats_total++;
       if (tpl_busy) begin
-        if (tpl_job_beats == 0) begin
-          region_started[tpl_job.region] = 1'b1;
+        if (tpl_job_beats == 0)
           map_closed = 1'b1;
-        end
         tpl_job_beats++;
         template_beats[tpl_job.region] = tpl_job_beats;
-        if (tpl_job_beats == 128) begin
-          template_done[tpl_job.region] = 1'b1;
-          template_last[tpl_job.region] = cycle;
-          if (!region_refused(tpl_job.region)) begin
-            map_closed = 1'b0;
-            tpl_closed = 1'b1;
-          end
+        if (tpl_job_beats == 128 && !region_refused(tpl_job.region)) begin
+          map_closed = 1'b0;
+          tpl_closed = 1'b1;
         end
       end
       else begin
@@ -610,19 +598,17 @@ module fncc_tb;
         if (entry.last) begin
           records_total++;
           if (entry.tile >= 0) begin
-            tile_record[entry.region][entry.tile] = cycle;
             tile_recorded[entry.region][entry.tile] = 1'b1;
             if (res_ready_low_at < tile_last[entry.region][entry.tile]) begin
-              if (cycle - tile_last[entry.region][entry.tile] > latency_max)
+              if (cycle - tile_last[entry.region][entry.tile] > longint'(latency_max))
                 latency_max = int'(cycle - tile_last[entry.region][entry.tile]);
-              if (cycle - tile_last[entry.region][entry.tile] > LATENCY_LIMIT)
+              if (cycle - tile_last[entry.region][entry.tile] > longint'(LATENCY_LIMIT))
                 fail($sformatf("tile %0d of region %0d took %0d cycles to its record",
                                entry.tile, entry.region, cycle - tile_last[entry.region][entry.tile]));
             end
           end
           else begin
             region_done[entry.region] = 1'b1;
-            region_record[entry.region] = cycle;
             tpl_closed = 1'b0;
           end
         end
@@ -705,7 +691,6 @@ module fncc_tb;
   // register port monitor
 
   always @(posedge clk_ctrl) begin : ctrl_monitor
-    ctrl_cycle++;
     if (ctrl_reset_seen && (!rst_ctrl_n || ctrl_release_edges < 2) && reg_ack)
       fail("reg_ack high while the control domain is in reset");
     if (rst_ctrl_n && ctrl_release_edges >= 2) begin
@@ -828,7 +813,7 @@ module fncc_tb;
   task automatic wait_map_stalled(int cycles, int limit);
     int waited;
     waited = 0;
-    while (!(map_valid && cycle - map_idle_since >= cycles)) begin
+    while (!(map_valid && cycle - map_idle_since >= longint'(cycles))) begin
       @(negedge clk_core);
       if (++waited > limit) begin
         fail($sformatf("map port never held a tile back for %0d cycles", cycles));
@@ -1224,7 +1209,7 @@ module fncc_tb;
     map_jobs.push_back(tile_job(3, 0));
 
     // between the two beats of a tile record
-    while (res_beats_total < res_stop_count)
+    while (res_beats_total < longint'(res_stop_count))
       @(negedge clk_core);
     core_cycles(30);
     if (!res_valid)
@@ -1237,7 +1222,7 @@ module fncc_tb;
     map_jobs.push_back(tile_job(4, 0));
 
     // inside the region record
-    while (res_beats_total < res_stop_count)
+    while (res_beats_total < longint'(res_stop_count))
       @(negedge clk_core);
     core_cycles(30);
     if (!res_valid)
@@ -1544,7 +1529,8 @@ module fncc_tb;
       bist_read(4'(sel), 9'd5);
     end
 
-    // enables without bist_men do nothing
+    // enables without bist_men, and bist_men alone, do nothing
+    bist_read(4'(sel), 9'd3);
     bist_pause(1);
     @(negedge clk_core);
     bist_sel = 4'(sel);
@@ -1553,6 +1539,10 @@ module fncc_tb;
     bist_bm = {64{1'b1}};
     bist_wen = 1'b1;
     bist_ren = 1'b1;
+    @(negedge clk_core);
+    bist_wen = 1'b0;
+    bist_ren = 1'b0;
+    bist_men = 1'b1;
     bist_pause(6);
     bist_read(4'(sel), 9'd5);
 
@@ -1685,8 +1675,6 @@ module fncc_tb;
     ctrl_phase_ns = 1.1 + 0.01031 * (name_hash % 1777);
     res_lfsr = 16'hace1 ^ name_hash[15:0];
     for (int region = 0; region < MAX_REGIONS; region++) begin
-      region_started[region] = 1'b0;
-      template_done[region] = 1'b0;
       region_done[region] = 1'b0;
       template_beats[region] = 0;
       for (int tile = 0; tile < MAX_TILES; tile++) begin

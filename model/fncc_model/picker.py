@@ -1,8 +1,15 @@
+import math
+
 SIDE = 16
 LIST_LENGTH = 4
-SCORE_SHIFT = 16
 FRACTION_STEPS = 64
 FLOOR_NONE = 1 << 16
+LOG_BITS = 10
+LOG_INDEX = 8
+
+# log2(1 + m/256) at the middle of each mantissa interval, in 1/1024
+LOG_TABLE = [round((1 << LOG_BITS) * math.log2(1 + (m + 0.5) / (1 << LOG_INDEX)))
+             for m in range(1 << LOG_INDEX)]
 
 KIND_TILE = 0x1
 KIND_REGION = 0x2
@@ -27,12 +34,20 @@ def is_scored(c, energy, threshold):
     return c > 0 and energy > threshold
 
 
-def beats(c_new, energy_new, c_old, energy_old):
-    return c_new * c_new * energy_old > c_old * c_old * energy_new
+def log_value(value):
+    # integer part from the leading one, fraction from the next eight bits
+    value = int(value)
+    exponent = value.bit_length() - 1
+    index = ((value << (15 - exponent)) >> (15 - LOG_INDEX)) & ((1 << LOG_INDEX) - 1)
+    return (exponent << LOG_BITS) + LOG_TABLE[index]
 
 
-def score_value(c, energy):
-    return (c * c << SCORE_SHIFT) // energy
+def score_key(c, energy):
+    return 2 * log_value(c) - log_value(energy)
+
+
+def rank_value(c, energy, ec, e_exponent):
+    return score_key(c, energy) + ((2 * ec - e_exponent) << LOG_BITS)
 
 
 def fraction(minus, centre, plus):
@@ -60,8 +75,8 @@ def axis_fraction(c, energy, threshold, best, step):
             return 0, 1
         if not is_scored(c[y][x], energy[y][x], threshold):
             return 0, 1
-    scores = [score_value(c[y][x], energy[y][x]) for y, x in points]
-    centre = score_value(c[dy][dx], energy[dy][dx])
+    scores = [score_key(c[y][x], energy[y][x]) for y, x in points]
+    centre = score_key(c[dy][dx], energy[dy][dx])
     return fraction(scores[0], centre, scores[1]), 0
 
 
@@ -72,8 +87,9 @@ def pick_tile(c, energy, ec, e_exponent, overflow, floor):
         for dx in range(SIDE):
             if not is_scored(c[dy][dx], energy[dy][dx], threshold):
                 continue
-            if best is None or beats(c[dy][dx], energy[dy][dx], *best[2:]):
-                best = (dy, dx, c[dy][dx], energy[dy][dx])
+            key = score_key(c[dy][dx], energy[dy][dx])
+            if best is None or key > best[4]:
+                best = (dy, dx, c[dy][dx], energy[dy][dx], key)
     if overflow or best is None:
         return empty_result(overflow, best is None)
 
@@ -88,12 +104,8 @@ def pick_tile(c, energy, ec, e_exponent, overflow, floor):
 
 
 def ranks_above(new, old):
-    left = new["c"] * new["c"] * old["E"]
-    right = old["c"] * old["c"] * new["E"]
-    shift = (2 * new["ec"] - new["eE"]) - (2 * old["ec"] - old["eE"])
-    if shift >= 0:
-        return left << shift > right
-    return left > right << -shift
+    return (rank_value(new["c"], new["E"], new["ec"], new["eE"])
+            > rank_value(old["c"], old["E"], old["ec"], old["eE"]))
 
 
 def region_update(peaks, result, tile_x, tile_y):

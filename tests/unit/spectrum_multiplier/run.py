@@ -55,8 +55,9 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "unit", UNIT))
     parser.add_argument("--corrupt", type=int, help="flip one expected value to see the bench fail")
     args = parser.parse_args()
-    os.makedirs(args.build, exist_ok=True)
-    passed = all([run_width(width, args.build, args.corrupt) for width in (args.width or [13, 16])])
+    build = os.path.abspath(args.build)
+    os.makedirs(build, exist_ok=True)
+    passed = all([run_width(width, build, args.corrupt) for width in (args.width or [13, 16])])
     print("%s unit bench:" % UNIT, "PASS" if passed else "FAIL")
     sys.exit(0 if passed else 1)
 
