@@ -66,7 +66,8 @@
    "+test=reset_ctrl",
    "+test=registers",
    "+test=mbist",
-   "+test=images"
+   "+test=images",
+   "+test=region_size"
   ]
  },
  "spec": "doc/specification.rst",

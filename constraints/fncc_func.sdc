@@ -6,4 +6,8 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports bist_en]
 
-source [file join [file dirname [info script]] fncc_interface.sdc]
+set here [file dirname [info script]]
+source $here/fncc_environment.sdc
+source $here/fncc_interfaces.sdc
+source $here/fncc_scan.sdc
+source $here/fncc_crossings.sdc

@@ -130,14 +130,18 @@ From the project's root, with the kit's SRAM models:
 .. code-block:: sh
 
    SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-   verilator --binary --timing -Wno-fatal +define+FUNCTIONAL --top-module fncc_tb \
-       --Mdir build/bench/obj -o fncc_tb tb/fncc_tb.sv rtl/*.v \
+   verilator --binary --timing -Wno-fatal +define+FUNCTIONAL +1364-2005ext+v \
+       --top-module fncc_tb --Mdir build/bench/obj -o fncc_tb \
+       tb/fncc_tb.sv tb/sg13g2_slgcp_1.v rtl/*.v \
        $SRAM/RM_IHPSG13_1P_512x32_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
        $SRAM/RM_IHPSG13_1P_256x32_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v
    build/bench/obj/fncc_tb +test=workload +period_ns=8.333
 
-The bench reads its case files by paths relative to the project's root, so
-it must be started there.
+``tb/sg13g2_slgcp_1.v`` stands in for the kit's clock gate cell, whose
+Verilog model uses primitives that Verilator does not read. Sign-off builds
+the bench with its own cell models and does not use it. The bench reads its
+case files by paths relative to the project's root, so it must be started
+there.
 
 Test plan
 ---------
@@ -184,7 +188,10 @@ registers       reset values, every field with clamping of REGION, read-only   S
                 ``map_last``, ``tpl_refused``), STATUS while a template loads,
                 with a tile in flight, between tiles and after the last tile,
                 TILES, regions written with a zero width and a zero height,
-                and a write during a region that changes only the next one
+                a write during a region that changes only the next one,
+                masks of two and four pixels (``eE`` of 0 and 2) with FLOOR
+                one below the best energy, and a full mask refused by
+                MASK_MIN 257
 mbist           entry in mid-tile, accesses from the eighth cycle, walking     R8
                 addresses, walking data bits and bit masks on all nine
                 macros, enables without ``bist_men``,

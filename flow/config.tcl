@@ -32,9 +32,7 @@ set utilization 0.52
 set placement_growth 1.10
 set site CoreSite
 set transpose_channel 200.0
-set spectrum_band 300.0
 set macro_channel 40.0
-set macro_edge_gap 0.0
 
 # routing layers
 set signal_layers Metal2-Metal5
@@ -42,7 +40,6 @@ set clock_layers Metal3-Metal5
 set pin_hor_layer Metal3
 set pin_ver_layer Metal4
 set grid_layers {Metal5 TopMetal1}
-set chip_layer TopMetal2
 
 # scan
 set scan_masters {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}

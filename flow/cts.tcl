@@ -24,14 +24,74 @@ proc ns {seconds} {
     return [format %.3f [expr {$seconds * 1e9}]]
 }
 
-proc report_modes {stage} {
+proc report_latency {stage} {
+    foreach clock {clk_core clk_ctrl} {
+        set arrivals {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend arrivals [get_property $pin arrival_max_rise]
+            }
+        }
+        set arrivals [lsort -real $arrivals]
+        puts [format "%s %s: %d registers, latency %.3f to %.3f ns at the slow corner" $stage $clock \
+            [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
+    }
+}
+
+proc report_srams {stage} {
+    foreach sram [get_cells -hierarchical -filter "ref_name =~ RM_*"] {
+        set name [get_full_name $sram]
+        set clock [get_property [get_pins $name/A_CLK] arrival_max_rise]
+        set total 0.0
+        set count 0
+        set slack Inf
+        foreach pin [get_pins $name/A_DOUT*] {
+            set slack [expr {min($slack, [get_property $pin slack_max])}]
+            foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+                set register [get_pins -quiet [get_full_name [get_cells -of_objects $load]]/CLK]
+                if {[llength $register]} {
+                    set total [expr {$total + [get_property $register arrival_max_rise]}]
+                    incr count
+                }
+            }
+        }
+        puts [format "%s %s: A_CLK at %.3f ns, %d read registers at %.3f ns, read slack %.3f ns" $stage $name \
+            $clock $count [expr {$total / $count}] $slack]
+    }
+}
+
+proc report_slack {stage} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts [format "%s %s: setup %s ns (tns %s), hold %s ns (tns %s)" $stage $corner \
+            [ns [sta::worst_slack_scene $scene max]] [ns [sta::total_negative_slack_scene_cmd $scene max]] \
+            [ns [sta::worst_slack_scene $scene min]] [ns [sta::total_negative_slack_scene_cmd $scene min]]]
+    }
+}
+
+# Modes differ in their exceptions, and a later read_sdc keeps those of the
+# earlier one, so each mode is timed in a session of its own.
+proc report_modes {stage odb parasitics} {
     foreach mode {func shift mbist} {
-        read_sdc constraints/fncc_$mode.sdc
-        foreach corner {slow fast} {
-            set scene [sta::find_scene $corner]
-            puts [format "%s %s %s: setup %s ns (tns %s), hold %s ns (tns %s)" $stage $mode $corner \
-                [ns [sta::worst_slack_scene $scene max]] [ns [sta::total_negative_slack_scene_cmd $scene max]] \
-                [ns [sta::worst_slack_scene $scene min]] [ns [sta::total_negative_slack_scene_cmd $scene min]]]
+        set session [list {source flow/config.tcl} \
+            {set_thread_count 6} \
+            {define_corners slow fast} \
+            {foreach lib $slow_libs { read_liberty -corner slow $lib }} \
+            {foreach lib $fast_libs { read_liberty -corner fast $lib }} \
+            [list read_db $odb] \
+            {set_wire_rc -signal -layer Metal3} \
+            {set_wire_rc -clock -layer Metal5} \
+            {*}$parasitics \
+            {set ::clock_tree_built 1} \
+            [list read_sdc constraints/fncc_$mode.sdc] \
+            [list proc ns {seconds} [info body ns]] \
+            [list proc report_slack {stage} [info body report_slack]] \
+            [list report_slack "$stage $mode"]]
+        set result [exec openroad -no_init -exit << [join $session \n] 2>@1]
+        foreach line [split $result \n] {
+            if {[string match "$stage $mode *" $line] || [string match {*ERROR*} $line]} {
+                puts $line
+            }
         }
     }
 }
@@ -41,15 +101,16 @@ proc report_modes {stage} {
 # has no other size, so the flag is dropped for good.
 unset_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
-# mode pins
-# scan_en, test_mode and bist_en are constant in every mode, so no repair
-# sees their nets. They are buffered here with the case analysis lifted.
+# flow mode
+# Repair runs on the functional constraints with the three mode pins left
+# free. They are constant in every mode, so no mode would repair their nets,
+# and hold then covers the scan shift and memory test paths too, since a hold
+# check does not depend on the period.
 unset_case_analysis [get_ports {scan_en test_mode bist_en}]
 estimate_parasitics -placement
 set_max_transition $max_slew_ns [current_design]
 repair_design -cap_margin $max_cap_margin
 detailed_placement
-read_sdc constraints/fncc_func.sdc
 
 # sram clock pins off the register tree
 set srams {}
@@ -166,37 +227,31 @@ global_connect
 # timing after the tree
 set ::clock_tree_built 1
 read_sdc constraints/fncc_func.sdc
+unset_case_analysis [get_ports {scan_en test_mode bist_en}]
+set_max_transition $max_slew_ns [current_design]
 detailed_placement
 estimate_parasitics -placement
-foreach sram $srams {
-    set clock [get_property [get_pins "[$sram getName]/A_CLK"] arrival_max_rise]
-    puts [format "%s: A_CLK at %.3f ns" [$sram getName] $clock]
-}
-report_clock_skew -setup
-report_modes tree
+report_srams tree
+report_latency tree
+report_slack "tree flow"
 
 # repair
 # Slew is held to the flight stepping's 1.0 ns, and hold gets 60 ps of margin
 # on the base uncertainty, so the later ECO starts from clean paths.
-foreach mode {func shift mbist} {
-    read_sdc constraints/fncc_$mode.sdc
-    set_max_transition $max_slew_ns [current_design]
-    if {$mode eq "func"} {
-        repair_design -cap_margin $max_cap_margin
-    }
-    repair_timing -setup -setup_margin 0.1
-    repair_timing -hold -hold_margin 0.06
-}
-read_sdc constraints/fncc_func.sdc
-set_max_transition $max_slew_ns [current_design]
+repair_design -cap_margin $max_cap_margin
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.06
 repair_timing -setup -setup_margin 0.1
 
 detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
-report_modes repaired
+report_srams repaired
+report_latency repaired
+report_slack "repaired flow"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
 write_db $out/cts.odb
+report_modes cts $out/cts.odb {{estimate_parasitics -placement}}

@@ -18,7 +18,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # size of the L
 # Flops are counted at the area of their scan twins, and the growth factor
-# stands for the buffers that repair adds at placement.
+# stands for the tie cells and buffers that placement adds.
 set macro_area 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -43,6 +43,7 @@ puts [format "cells %.0f um2 (x%.2f), macros %.0f um2, outline %.2f x %.2f um, L
 
 set outline [list 0 0 $width 0 $width $half_height $half_width $half_height $half_width $height 0 $height]
 initialize_floorplan -die_area $outline -core_area $outline -site $site
+# routing tracks on the cell grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }

@@ -1,8 +1,8 @@
 read_db $::env(FLOW_OUT)/$::env(STAGE).odb
 
-# cells and macros without the grid that would hide them
-save_image -resolution 4 \
+# placement density over the macros, without the grid that would hide it
+save_image -resolution 6 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    -display_option {Rows false} \
+    -display_option [list "Heat Maps/Placement Density" true] \
     $::env(IMAGE)

@@ -9,6 +9,31 @@ foreach lib $slow_libs {
 read_sdc constraints/fncc_func.sdc
 set block [ord::get_db_block]
 
+# The placer does not keep cells out of the notch, and pulls the test bus
+# registers, which reach all nine SRAMs, up to 550 um into it. Repair puts
+# buffers there too. Each cell found there is moved to the nearer of the
+# notch's two inner edges before legalization.
+proc leave_notch {} {
+    global block
+    set die [$block getDieArea]
+    set notch_x [expr {[$die dx] / 2}]
+    set notch_y [expr {[$die dy] / 2}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] <= $notch_x || [$box yMax] <= $notch_y || [$inst isFixed]} {
+            continue
+        }
+        if {[$box xMax] - $notch_x < [$box yMax] - $notch_y} {
+            $inst setLocation [expr {$notch_x - [$box getDX]}] [$box yMin]
+        } else {
+            $inst setLocation [$box xMin] [expr {$notch_y - [$box getDY]}]
+        }
+        incr moved
+    }
+    puts "moved out of the notch: $moved"
+}
+
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal5
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -17,6 +42,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 # global placement
 global_placement -density $place_density -timing_driven -skip_io
+leave_notch
 
 source flow/scan_chains.tcl
 
@@ -42,6 +68,7 @@ repair_design -cap_margin $max_cap_margin
 set_case_analysis 0 [get_ports {test_mode scan_en bist_en}]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+leave_notch
 
 global_connect
 report_design_area

@@ -13,7 +13,7 @@ set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal5
 estimate_parasitics -placement
 
-check_setup -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -group_path_count 1 -digits 3
 report_worst_slack -max -digits 3

@@ -12,6 +12,7 @@ foreach lib $fast_libs {
 read_db $out/cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/fncc_func.sdc
+unset_case_analysis [get_ports {scan_en test_mode bist_en}]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,14 +26,74 @@ proc ns {seconds} {
     return [format %.3f [expr {$seconds * 1e9}]]
 }
 
-proc report_modes {stage} {
+proc report_latency {stage} {
+    foreach clock {clk_core clk_ctrl} {
+        set arrivals {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend arrivals [get_property $pin arrival_max_rise]
+            }
+        }
+        set arrivals [lsort -real $arrivals]
+        puts [format "%s %s: %d registers, latency %.3f to %.3f ns at the slow corner" $stage $clock \
+            [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
+    }
+}
+
+proc report_srams {stage} {
+    foreach sram [get_cells -hierarchical -filter "ref_name =~ RM_*"] {
+        set name [get_full_name $sram]
+        set clock [get_property [get_pins $name/A_CLK] arrival_max_rise]
+        set total 0.0
+        set count 0
+        set slack Inf
+        foreach pin [get_pins $name/A_DOUT*] {
+            set slack [expr {min($slack, [get_property $pin slack_max])}]
+            foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+                set register [get_pins -quiet [get_full_name [get_cells -of_objects $load]]/CLK]
+                if {[llength $register]} {
+                    set total [expr {$total + [get_property $register arrival_max_rise]}]
+                    incr count
+                }
+            }
+        }
+        puts [format "%s %s: A_CLK at %.3f ns, %d read registers at %.3f ns, read slack %.3f ns" $stage $name \
+            $clock $count [expr {$total / $count}] $slack]
+    }
+}
+
+proc report_slack {stage} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts [format "%s %s: setup %s ns (tns %s), hold %s ns (tns %s)" $stage $corner \
+            [ns [sta::worst_slack_scene $scene max]] [ns [sta::total_negative_slack_scene_cmd $scene max]] \
+            [ns [sta::worst_slack_scene $scene min]] [ns [sta::total_negative_slack_scene_cmd $scene min]]]
+    }
+}
+
+# Modes differ in their exceptions, and a later read_sdc keeps those of the
+# earlier one, so each mode is timed in a session of its own.
+proc report_modes {stage odb parasitics} {
     foreach mode {func shift mbist} {
-        read_sdc constraints/fncc_$mode.sdc
-        foreach corner {slow fast} {
-            set scene [sta::find_scene $corner]
-            puts [format "%s %s %s: setup %s ns (tns %s), hold %s ns (tns %s)" $stage $mode $corner \
-                [ns [sta::worst_slack_scene $scene max]] [ns [sta::total_negative_slack_scene_cmd $scene max]] \
-                [ns [sta::worst_slack_scene $scene min]] [ns [sta::total_negative_slack_scene_cmd $scene min]]]
+        set session [list {source flow/config.tcl} \
+            {set_thread_count 6} \
+            {define_corners slow fast} \
+            {foreach lib $slow_libs { read_liberty -corner slow $lib }} \
+            {foreach lib $fast_libs { read_liberty -corner fast $lib }} \
+            [list read_db $odb] \
+            {set_wire_rc -signal -layer Metal3} \
+            {set_wire_rc -clock -layer Metal5} \
+            {*}$parasitics \
+            {set ::clock_tree_built 1} \
+            [list read_sdc constraints/fncc_$mode.sdc] \
+            [list proc ns {seconds} [info body ns]] \
+            [list proc report_slack {stage} [info body report_slack]] \
+            [list report_slack "$stage $mode"]]
+        set result [exec openroad -no_init -exit << [join $session \n] 2>@1]
+        foreach line [split $result \n] {
+            if {[string match "$stage $mode *" $line] || [string match {*ERROR*} $line]} {
+                puts $line
+            }
         }
     }
 }
@@ -73,13 +134,12 @@ global_connect
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-pin_access
 if {[catch {global_route -congestion_iterations 50 -congestion_report_file $out/reports/route_congestion.rpt -verbose} message]} {
     write_db $out/route_failed.odb
     error "global route: $message"
 }
 estimate_parasitics -global_routing
-report_modes global
+report_slack "global flow"
 
 # antennas and fill
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
@@ -90,10 +150,10 @@ global_connect
 check_placement -verbose
 
 # detailed route
-# Signals stay on Metal1 to Metal5. TopMetal1 carries only the grid and
-# TopMetal2 belongs to the chip.
-set route_arguments [list -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-    -output_drc $out/reports/route_drc.rpt -verbose 1]
+# The router keeps to the layers set above and reaches pins on Metal1, so no
+# signal goes above Metal5. TopMetal1 carries only the grid and TopMetal2
+# belongs to the chip.
+set route_arguments [list -output_drc $out/reports/route_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     remove_fillers
@@ -108,6 +168,8 @@ report_design_area
 write_db $out/route.odb
 
 # extracted timing
+# The kit's extraction rules are nominal. The slow and fast corners take the
+# capacitance 12% up and down, as sign-off does.
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
@@ -117,6 +179,10 @@ adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
 write_spef $out/route_fast.spef
 read_spef -corner slow $out/route_slow.spef
 read_spef -corner fast $out/route_fast.spef
-report_modes route
-read_sdc constraints/fncc_func.sdc
+set_max_transition $max_slew_ns [current_design]
+report_srams route
+report_latency route
+report_slack "route flow"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_modes route $out/route.odb [list "read_spef -corner slow $out/route_slow.spef" \
+    "read_spef -corner fast $out/route_fast.spef"]

@@ -47,11 +47,9 @@ read_spef $views/fncc_$corner.spef
 rename set_driving_cell set_driving_cell_in_sdc
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-foreach mode {shift mbist func} {
-    read_sdc constraints/fncc_$mode.sdc
-    if {$corner eq "typ"} {
-        write_sdc -no_timestamp $views/fncc_$mode.sdc
-    }
+read_sdc constraints/fncc_func.sdc
+if {$corner eq "typ"} {
+    write_sdc -no_timestamp $views/fncc.sdc
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -79,7 +77,10 @@ set points {}
 set polygon [[$block getDieAreaPolygon] getPoints]
 for {set index 0} {$index < [$polygon size]} {incr index} {
     set point [$polygon get $index]
-    lappend points [list [$point getX] [$point getY]]
+    set point [list [$point getX] [$point getY]]
+    if {$point ni $points} {
+        lappend points $point
+    }
 }
 set die [$block getDieArea]
 set inner ""
@@ -97,8 +98,8 @@ proc um {value} {
     global dbu
     return [format %.3f [expr {double($value) / $dbu}]]
 }
-set south [list 0 0 [um [$die xMax]] [um $inner_y]]
-set north [list 0 [um $inner_y] [um $inner_x] [um [$die yMax]]]
+set south [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um $inner_y]]
+set north [list [um [$die xMin]] [um $inner_y] [um $inner_x] [um [$die yMax]]]
 
 set obstruction "  OBS\n    LAYER OVERLAP ;\n      POLYGON"
 foreach point $points {

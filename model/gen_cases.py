@@ -227,6 +227,16 @@ def floor_that_changes(case, region, width):
     raise SystemExit(f"{case.name}: no scored tile to set a floor from")
 
 
+def floor_below_best(case, region, width):
+    # one below the first best offset's energy, so that every floor bit counts
+    results = region_results(case, region, width)
+    for _, _, picked in results:
+        if not picked["empty"]:
+            energy = picked["E"] << picked["eE"] if picked["eE"] >= 0 else picked["E"] >> -picked["eE"]
+            return energy - 1
+    raise SystemExit(f"{case.name}: no scored tile to set a floor from")
+
+
 def build_workload():
     case = Case("workload", 101)
     case.add_image("a", terrain_image(11, 3, 3))
@@ -306,7 +316,7 @@ def build_reset_ctrl(width):
     first = Region(3, 1, "three", "a", 0, mask_min=16)
     first.floor = floor_that_changes(case, first, width)
     case.add(first)
-    case.add(Region(32, 32, "one", "short", 1, refused=True))
+    case.add(Region(32, 32, "one", "short", 1, region_value=REGION_RESET, refused=True))
     case.add(Region(1, 1, "one", "a", 2))
     return case
 
@@ -323,6 +333,15 @@ def build_registers(width):
     second.floor = floor_that_changes(case, second, width)
     case.add(second)
     case.add(Region(1, 2, "column", "short", 2, floor=second.floor, mask_min=100, refused=True))
+
+    # masks of two and four pixels give eE of 0 and 2
+    case.add_template("pair", *cut_template(case.rng, case.images["row"], 9, 9, counted_mask(case.rng, 2)))
+    case.add_template("four", *cut_template(case.rng, case.images["row"], 21, 3, counted_mask(case.rng, 4)))
+    for number, template in ((3, "pair"), (4, "four")):
+        small = Region(2, 1, "row", template, number, mask_min=2)
+        small.floor = floor_below_best(case, small, width)
+        case.add(small)
+    case.add(Region(2, 1, "row", "a", 5, mask_min=257, refused=True))
     return case
 
 

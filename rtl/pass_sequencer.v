@@ -137,7 +137,11 @@ module pass_sequencer #(
     reg         column_buffer;
     reg  [1:0]  buffer_writing;
     reg  [1:0]  buffer_full;
+
+    // write the whole register, not an indexed part-select, because Yosys
+    // emits that select with a negative offset and Verilator then loses the write
     reg  [3:0]  buffer_kind;
+
     reg  [1:0]  buffer_slot;
     reg         started;
 
@@ -291,7 +295,7 @@ module pass_sequencer #(
                 row_buffer                     <= ~row_buffer;
                 write_buffer                   <= row_buffer;
                 buffer_writing[row_buffer]     <= 1'b1;
-                buffer_kind[2*row_buffer +: 2] <= KIND_FORWARD;
+                buffer_kind                    <= row_buffer ? {KIND_FORWARD, buffer_kind[1:0]} : {buffer_kind[3:2], KIND_FORWARD};
                 buffer_slot[row_buffer]        <= tile_slot;
             end
 
@@ -304,7 +308,7 @@ module pass_sequencer #(
                 row_buffer                     <= ~row_buffer;
                 write_buffer                   <= row_buffer;
                 buffer_writing[row_buffer]     <= 1'b1;
-                buffer_kind[2*row_buffer +: 2] <= KIND_TEMPLATE;
+                buffer_kind                    <= row_buffer ? {KIND_TEMPLATE, buffer_kind[1:0]} : {buffer_kind[3:2], KIND_TEMPLATE};
                 template_phase                 <= TEMPLATE_ROWS;
             end
 
@@ -320,7 +324,7 @@ module pass_sequencer #(
                 row_buffer                     <= ~row_buffer;
                 write_buffer                   <= row_buffer;
                 buffer_writing[row_buffer]     <= 1'b1;
-                buffer_kind[2*row_buffer +: 2] <= KIND_MASK;
+                buffer_kind                    <= row_buffer ? {KIND_MASK, buffer_kind[1:0]} : {buffer_kind[3:2], KIND_MASK};
                 buffer_slot[row_buffer]        <= buffer_slot[column_buffer];
             end
 
@@ -335,7 +339,7 @@ module pass_sequencer #(
                 row_buffer                     <= ~row_buffer;
                 write_buffer                   <= row_buffer;
                 buffer_writing[row_buffer]     <= 1'b1;
-                buffer_kind[2*row_buffer +: 2] <= KIND_CORRELATE;
+                buffer_kind                    <= row_buffer ? {KIND_CORRELATE, buffer_kind[1:0]} : {buffer_kind[3:2], KIND_CORRELATE};
                 buffer_slot[row_buffer]        <= buffer_slot[~row_buffer];
             end
 

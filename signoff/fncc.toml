@@ -1,9 +1,13 @@
 include = "signoff/fncc.limits.toml"
 design = "design.json"
 
+# the routed database by default; an earlier stage's for partial runs
+[vars]
+db = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
+odb = "build/flow/$db.odb"
 gds = "build/flow/final.gds"
 
 [[macro]]
@@ -33,3 +37,42 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis, the ports stand in the RTL"
+
+# control and core domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_regs.cfg_req", "u_control_regs.cfg_ack", "u_control_regs.status_req", "u_control_regs.status_ack"]
+reason = "four-phase request and acknowledge between clk_ctrl and clk_core, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_regs.cfg_hold_data", "u_control_regs.cfg_hold_index", "u_control_regs.cfg_hold_restart"]
+reason = "configuration word held without reset while the request is up; the core loads it under its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_regs.status_hold_tiles", "u_control_regs.status_hold_flags", "u_control_regs.status_hold_events"]
+reason = "status word held while the request is up; the control domain loads it under its synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func", "mbist"]
+reason = "core reset port, asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ctrl_n"]
+modes = ["func", "mbist"]
+reason = "control reset port, asserted asynchronously and released through reset_sync"
+
+# record and template formats
+[[allow]]
+what = "constant_output"
+names = ["res_data[63]", "res_data[62]", "res_data[55]", "res_data[54]", "res_data[53]", "res_data[52]", "res_data[51]", "res_data[50]"]
+reason = "the record formats keep bits 55:50 at zero and use kind codes 1 to 3, so bits 63:62 are always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["tpl_data[9]", "tpl_data[10]", "tpl_data[11]", "tpl_data[12]", "tpl_data[13]", "tpl_data[14]", "tpl_data[25]", "tpl_data[26]", "tpl_data[27]", "tpl_data[28]", "tpl_data[29]", "tpl_data[30]"]
+reason = "bits 14:9 of each template half are reserved and must be sent as zero"

@@ -920,7 +920,7 @@ module fncc_tb;
     queue_tiles(region);
   endtask
 
-  // resets
+  // reset pulses
 
   task automatic power_on(bit ctrl_first);
     #(0.7);
@@ -1481,6 +1481,23 @@ module fncc_tb;
     reg_expect(ADDR_ERROR, ERR_MAP_FRAME, "ERROR after clearing tpl_refused");
     reg_write_word(ADDR_ERROR, ERR_MAP_FRAME);
     reg_expect(ADDR_ERROR, 32'd0, "ERROR after clearing map_frame");
+
+    // small masks bring the low bits of FLOOR into the threshold
+    for (int region = 3; region < 5; region++) begin
+      write_config(region);
+      settle_config();
+      tpl_jobs.push_back(template_job(region));
+      queue_tiles(region);
+      wait_region_done(region, 30000);
+    end
+
+    // a full mask against MASK_MIN 257
+    write_config(5);
+    settle_config();
+    tpl_jobs.push_back(template_job(5));
+    wait_template_done(5, 20000);
+    core_cycles(2000);
+    reg_expect(ADDR_ERROR, ERR_TPL_REFUSED, "ERROR after a full mask below MASK_MIN");
   endtask
 
   // memory test
