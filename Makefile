@@ -103,3 +103,24 @@ image: detail
 
 clean-flow:
 	rm -rf $(OUT)
+
+include flow/backend.mk
+
+# continuous integration: the function checks and the flow through placement
+# run side by side, then the early sign-off on the legalized database
+SIGNOFF_JOBS ?= 6
+
+.PHONY: ci ci-function ci-layout
+
+ci: ci-function ci-layout
+
+ci-function:
+	signoff run signoff/fncc.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+
+ci-layout: ci-flow
+	signoff run $(EARLY_CONFIG) --early $(OUT)/detail.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
+
+# bench cases from the reference model
+.PHONY: model
+model:
+	python3 model/gen_cases.py

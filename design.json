@@ -67,7 +67,8 @@
    "+test=registers",
    "+test=mbist",
    "+test=images",
-   "+test=region_size"
+   "+test=region_size",
+   "+test=crossing"
   ]
  },
  "spec": "doc/specification.rst",

@@ -14,12 +14,12 @@ $(if $(wildcard $(OUT)/views/fncc.lef),,$(shell rm -f $(STAMPS)/views.*))
 cts: $(STAMPS)/cts.$(cts_digest)
 $(STAMPS)/cts.$(cts_digest): | $(STAMPS)/detail.$(detail_digest)
 	$(call run,cts,$(OPENROAD) flow/cts.tcl,$(cts_digest))
-	grep -h "^tree \|^repaired " $(OUT)/logs/cts.log
+	grep -h "^cts " $(OUT)/logs/cts.log
 
 route: $(STAMPS)/route.$(route_digest)
 $(STAMPS)/route.$(route_digest): | $(STAMPS)/cts.$(cts_digest)
 	$(call run,route,$(OPENROAD) flow/route.tcl,$(route_digest))
-	grep -h "^global \|^route " $(OUT)/logs/route.log
+	grep -h "^global func \|^route " $(OUT)/logs/route.log
 
 finish: $(STAMPS)/finish.$(finish_digest)
 $(STAMPS)/finish.$(finish_digest): | $(STAMPS)/route.$(route_digest)

@@ -101,16 +101,15 @@ proc report_modes {stage odb parasitics} {
 # has no other size, so the flag is dropped for good.
 unset_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
-# flow mode
-# Repair runs on the functional constraints with the three mode pins left
-# free. They are constant in every mode, so no mode would repair their nets,
-# and hold then covers the scan shift and memory test paths too, since a hold
-# check does not depend on the period.
+# mode pins
+# scan_en, test_mode and bist_en are constant in every mode, so no mode
+# repairs their nets. They are buffered with the case analysis lifted.
 unset_case_analysis [get_ports {scan_en test_mode bist_en}]
 estimate_parasitics -placement
 set_max_transition $max_slew_ns [current_design]
 repair_design -cap_margin $max_cap_margin
 detailed_placement
+read_sdc constraints/fncc_func.sdc
 
 # sram clock pins off the register tree
 set srams {}
@@ -227,29 +226,37 @@ global_connect
 # timing after the tree
 set ::clock_tree_built 1
 read_sdc constraints/fncc_func.sdc
-unset_case_analysis [get_ports {scan_en test_mode bist_en}]
 set_max_transition $max_slew_ns [current_design]
 detailed_placement
 estimate_parasitics -placement
 report_srams tree
 report_latency tree
-report_slack "tree flow"
+report_slack "tree func"
 
 # repair
 # Slew is held to the flight stepping's 1.0 ns, and hold gets 60 ps of margin
-# on the base uncertainty, so the later ECO starts from clean paths.
+# on the base uncertainty, so the later ECO starts from clean paths. A later
+# read_sdc keeps the exceptions of the earlier mode. The memory test mode has
+# the functional exceptions and shift mode adds its own, so the modes are
+# repaired in this order and shift mode only for hold.
 repair_design -cap_margin $max_cap_margin
-repair_timing -setup -setup_margin 0.1
+foreach mode {func mbist} {
+    read_sdc constraints/fncc_$mode.sdc
+    set_max_transition $max_slew_ns [current_design]
+    repair_timing -setup -setup_margin 0.1
+    repair_timing -hold -hold_margin 0.06
+}
+read_sdc constraints/fncc_shift.sdc
 repair_timing -hold -hold_margin 0.06
-repair_timing -setup -setup_margin 0.1
 
 detailed_placement
 check_placement -verbose
 global_connect
+read_sdc constraints/fncc_func.sdc
+set_max_transition $max_slew_ns [current_design]
 estimate_parasitics -placement
 report_srams repaired
 report_latency repaired
-report_slack "repaired flow"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 

@@ -1,3 +1,6 @@
+source flow/config.tcl
+set_thread_count $threads
+
 read_db $::env(FLOW_OUT)/$::env(STAGE).odb
 
 # placement density over the macros, without the grid that would hide it

@@ -12,7 +12,6 @@ foreach lib $fast_libs {
 read_db $out/cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/fncc_func.sdc
-unset_case_analysis [get_ports {scan_en test_mode bist_en}]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -139,7 +138,7 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $out/
     error "global route: $message"
 }
 estimate_parasitics -global_routing
-report_slack "global flow"
+report_slack "global func"
 
 # antennas and fill
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
@@ -182,7 +181,6 @@ read_spef -corner fast $out/route_fast.spef
 set_max_transition $max_slew_ns [current_design]
 report_srams route
 report_latency route
-report_slack "route flow"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_modes route $out/route.odb [list "read_spef -corner slow $out/route_slow.spef" \
     "read_spef -corner fast $out/route_fast.spef"]

@@ -11,7 +11,8 @@ set block [ord::get_db_block]
 # flops to scan twins
 scan_replace
 
-# every scan flop takes the shift enable now, the chain order comes after placement
+# shift enable
+# The chains themselves are stitched after global placement, in placement order.
 set enable [[$block findBTerm scan_en] getNet]
 set count 0
 foreach inst [$block getInsts] {

@@ -356,6 +356,19 @@ def build_region_size():
     return case
 
 
+def build_crossing():
+    case = Case("crossing", 1111)
+    case.add_image("row", terrain_image(111, 3, 1))
+    case.add_image("one", terrain_image(112, 1, 1))
+    case.add_template("a", *cut_template(case.rng, case.images["row"], 21, 10, full_mask()))
+    case.add_template("b", *cut_template(case.rng, case.images["one"], 5, 13, disc_mask()))
+    case.add(Region(3, 1, "row", "a", 0))
+
+    # a core reset comes first, so the region number starts again at 0
+    case.add(Region(1, 1, "one", "b", 0, floor=0x80, mask_min=64))
+    return case
+
+
 def build_mbist():
     case = Case("mbist", 808)
     case.add_image("a", terrain_image(81, 2, 1))
@@ -449,7 +462,7 @@ def main():
     CASES.mkdir(parents=True, exist_ok=True)
     cases = [build_workload(), build_backpressure(), build_map_gap(), build_one_tile(),
              build_reset_core(), build_reset_ctrl(width), build_registers(width),
-             build_mbist(), build_images(), build_region_size()]
+             build_mbist(), build_images(), build_region_size(), build_crossing()]
     for case in cases:
         regions, records = write_case(case, width)
         print(f"{case.name}: {regions} regions, {records} record words")

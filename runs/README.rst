@@ -16,8 +16,10 @@ first_synthesis                 synthesis not run  not run  not run  not run  no
 placement_buffer_chains, before place     -2.368   -547.8   -0.569   not run  not run  1,106,238
 placement_buffer_chains, after  place     +0.053   0.0      not run  not run  not run  1,130,600
 notch_legalization              detail    +0.102   0.0      -0.567   not run  not run  902,337
-floorplan_check_rotated_macro   check     not run  not run  not run  not run  not run  not run
+checks_on_bad_inputs            check     not run  not run  not run  not run  not run  not run
 =============================== ========= ======== ======== ======== ======== ======== ===========
 
-The first two runs used the first RTL (65,212 cells), and the last two the
-third revision (44,854 cells).
+The placement_buffer_chains runs used the first complete RTL (65,212
+cells). notch_legalization failed on the third revision (44,854 cells), and
+its figures after the fix come from the latest one (44,697 cells) at the
+chosen ``FFT_WIDTH`` of 16.

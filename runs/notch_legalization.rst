@@ -33,8 +33,10 @@ Fix
 
 The placement stage moves every cell found in the notch to the nearer of its
 two inner edges, once after global placement and once after repair, and the
-detailed placer spreads them from there. The floorplan check now runs on the
-legalized database, since a global placement always leaves some overlap.
+detailed placer spreads them from there. The figures after the fix come from
+the next revision (44,697 cells), placed with the same scripts. The
+floorplan check now runs on the legalized database, since a global placement
+always leaves some overlap.
 
 =============================== ============= =============
 Figure                          Before        After

@@ -1,4 +1,5 @@
 source flow/config.tcl
+set_thread_count $threads
 
 set failures 0
 proc verdict {name problems} {

@@ -10,7 +10,8 @@ module fncc_tb;
   localparam int MAX_TILES = 64;
   localparam int LATENCY_LIMIT = 6000;
   localparam int INTERVAL_LIMIT = 4400;
-  localparam int STATUS_SETTLE = 60;
+  localparam int STATUS_LAG = 20;
+  localparam int CONFIG_RESTORE = 50;
 
   localparam logic [5:0] ADDR_ID = 6'h00;
   localparam logic [5:0] ADDR_REGION = 6'h01;
@@ -319,6 +320,27 @@ module fncc_tb;
   logic [63:0] bist_expect_known = 64'd0;
   int bist_checked = 0;
 
+  realtime release_at = 0.0;
+
+  // What the core reports, with the time from which the report is certain.
+  // A field is unknown while the Interface chapter leaves its timing open.
+  localparam int F_TPL_VALID = 0;
+  localparam int F_REGION_ACTIVE = 1;
+  localparam int F_CONFIG_DONE = 2;
+  localparam int F_BIST = 3;
+  localparam int F_ERROR = 4;
+  localparam int F_TILES = 5;
+  localparam int FIELDS = 6;
+
+  bit field_known [FIELDS];
+  int field_value [FIELDS];
+  realtime field_since [FIELDS];
+  int field_checks [FIELDS];
+  bit polling = 1'b0;
+  bit poller_done = 1'b0;
+  bit bist_was_on = 1'b0;
+  int bist_low_edges = 0;
+
   bit reg_ack_before = 1'b0;
   bit reg_req_before = 1'b0;
   bit reg_read_held = 1'b0;
@@ -327,6 +349,7 @@ module fncc_tb;
   // resets
 
   always @(negedge rst_core_n) begin
+    fields_unknown();
     core_epoch++;
     core_reset_seen = 1'b1;
     expect_q.delete();
@@ -338,6 +361,7 @@ module fncc_tb;
   end
 
   always @(negedge rst_ctrl_n) begin
+    fields_unknown();
     ctrl_epoch++;
     ctrl_reset_seen = 1'b1;
   end
@@ -484,6 +508,24 @@ module fncc_tb;
     end
   endfunction
 
+  // reported fields
+
+  function automatic void field_set(int index, int value);
+    if (!field_known[index] || field_value[index] != value)
+      field_since[index] = $realtime;
+    field_known[index] = 1'b1;
+    field_value[index] = value;
+  endfunction
+
+  function automatic void field_unknown(int index);
+    field_known[index] = 1'b0;
+  endfunction
+
+  function automatic void fields_unknown();
+    for (int index = 0; index < FIELDS; index++)
+      field_known[index] = 1'b0;
+  endfunction
+
   // core port monitor
 
   always @(posedge clk_core) begin : core_monitor
@@ -522,6 +564,12 @@ module fncc_tb;
         if (map_job_beats == 0) begin
           tile_first[map_job.region][map_job.tile] = cycle;
           map_tile_start = cycle;
+          field_set(F_TPL_VALID, 1);
+          field_unknown(F_TILES);
+          if (map_job.tile == region_tiles(map_job.region) - 1)
+            field_unknown(F_TPL_VALID);
+          if (map_job.last_beat != 127 || map_job.extra_last_beat >= 0)
+            field_unknown(F_ERROR);
         end
         else if (cycle - map_tile_start < longint'(8 * (map_job_beats - 1))) begin
           fail($sformatf("map beat %0d taken %0d cycles after beat 0", map_job_beats, cycle - map_tile_start));
@@ -532,9 +580,13 @@ module fncc_tb;
           tile_last[map_job.region][map_job.tile] = cycle;
           tile_done[map_job.region][map_job.tile] = 1'b1;
           expect_tile(map_job.region, map_job.tile);
+          field_set(F_TILES, map_job.tile + 1);
+          if (map_job.last_beat != 127 || map_job.extra_last_beat >= 0)
+            field_set(F_ERROR, field_value[F_ERROR] | int'(ERR_MAP_FRAME));
           if (map_job.tile == region_tiles(map_job.region) - 1) begin
             expect_region(map_job.region);
             map_closed = 1'b1;
+            field_set(F_TPL_VALID, 0);
           end
         end
       end
@@ -556,10 +608,19 @@ module fncc_tb;
     if (tpl_xfer) begin
       tpl_beats_total++;
       if (tpl_busy) begin
-        if (tpl_job_beats == 0)
+        if (tpl_job_beats == 0) begin
           map_closed = 1'b1;
+          field_set(F_REGION_ACTIVE, 1);
+          field_set(F_TPL_VALID, 0);
+          field_set(F_TILES, 0);
+        end
         tpl_job_beats++;
         template_beats[tpl_job.region] = tpl_job_beats;
+        if (tpl_job_beats == 128) begin
+          field_unknown(F_TPL_VALID);
+          if (region_refused(tpl_job.region))
+            field_unknown(F_REGION_ACTIVE);
+        end
         if (tpl_job_beats == 128 && !region_refused(tpl_job.region)) begin
           map_closed = 1'b0;
           tpl_closed = 1'b1;
@@ -610,6 +671,8 @@ module fncc_tb;
           else begin
             region_done[entry.region] = 1'b1;
             tpl_closed = 1'b0;
+            field_set(F_REGION_ACTIVE, 0);
+            field_unknown(F_TILES);
           end
         end
       end
@@ -633,14 +696,36 @@ module fncc_tb;
                        bist_dout, bist_expect, bist_expect_known));
       if (bist_high_edges >= 8 && bist_men && bist_ren)
         bist_model_read(bist_sel, bist_addr);
+      if (bist_high_edges == 0) begin
+        field_unknown(F_BIST);
+        field_unknown(F_TPL_VALID);
+        field_unknown(F_TILES);
+        if (!(field_known[F_REGION_ACTIVE] && field_value[F_REGION_ACTIVE] == 0))
+          field_unknown(F_REGION_ACTIVE);
+      end
       if (bist_high_edges == 2)
         map_closed = 1'b1;
+
+      // STATUS.bist is set from the cycle after bist_en is seen high
+      if (bist_high_edges == 3)
+        field_set(F_BIST, 1);
       bist_high_edges++;
+      bist_low_edges = 0;
+      bist_was_on = 1'b1;
     end
     else begin
       bist_high_edges = 0;
       bist_reads.delete();
       bist_expect_known = 64'd0;
+      if (bist_low_edges == 0 && bist_was_on)
+        field_unknown(F_BIST);
+
+      // the macros are back in functional use eight cycles after the fall
+      if (bist_low_edges == 10 && bist_was_on) begin
+        field_set(F_BIST, 0);
+        field_set(F_TPL_VALID, 0);
+      end
+      bist_low_edges++;
     end
 
     if (rst_core_n)
@@ -894,6 +979,39 @@ module fncc_tb;
       fail($sformatf("%s: address %02h reads %08h, expected %08h", what, address, data, expected));
   endtask
 
+  // status poller
+
+  // A read may return a value up to STATUS_LAG control cycles old, so a
+  // field is compared only when it has been certain for that long.
+  function automatic void check_field(int index, int value, realtime started, string name);
+    if (!field_known[index] || field_since[index] > started - STATUS_LAG * ctrl_period_ns)
+      return;
+    field_checks[index]++;
+    if (value != field_value[index])
+      fail($sformatf("%s reads %0d, expected %0d since %0.1f ns", name, value, field_value[index],
+                     field_since[index]));
+  endfunction
+
+  task automatic status_poller();
+    logic [31:0] data;
+    realtime started;
+    while (polling) begin
+      started = $realtime;
+      reg_read_word(ADDR_STATUS, data);
+      check_field(F_TPL_VALID, int'(data[0]), started, "STATUS.tpl_valid");
+      check_field(F_REGION_ACTIVE, int'(data[1]), started, "STATUS.region_active");
+      check_field(F_CONFIG_DONE, int'(data[3]), started, "STATUS.config_done");
+      check_field(F_BIST, int'(data[4]), started, "STATUS.bist");
+      started = $realtime;
+      reg_read_word(ADDR_ERROR, data);
+      check_field(F_ERROR, int'(data), started, "ERROR");
+      started = $realtime;
+      reg_read_word(ADDR_TILES, data);
+      check_field(F_TILES, int'(data), started, "TILES");
+    end
+    poller_done = 1'b1;
+  endtask
+
   // region control
 
   task automatic write_config(int region);
@@ -902,10 +1020,10 @@ module fncc_tb;
     reg_write_word(ADDR_MASK_MIN, plan(region, 2));
   endtask
 
-  // A configuration word reaches the core some control cycles after its
-  // write is acknowledged, so a template is never offered sooner than this.
+  // A configuration word reaches the core at most STATUS_LAG control cycles
+  // after its write is acknowledged, so a template offered then must see it.
   task automatic settle_config();
-    ctrl_cycles(STATUS_SETTLE);
+    ctrl_cycles(STATUS_LAG);
   endtask
 
   task automatic queue_tiles(int region);
@@ -932,13 +1050,32 @@ module fncc_tb;
       #(3.3) rst_ctrl_n = 1'b1;
       repeat (7) @(posedge clk_core);
       #(1.9) rst_core_n = 1'b1;
+      release_at = $realtime;
     end
     else begin
       #(2.1) rst_core_n = 1'b1;
       repeat (11) @(posedge clk_ctrl);
       #(6.7) rst_ctrl_n = 1'b1;
+      release_at = $realtime;
     end
-    ctrl_cycles(STATUS_SETTLE);
+    wait_config_restore();
+    reg_expect(ADDR_STATUS, ST_CONFIG_DONE, "STATUS after power-on");
+  endtask
+
+  // time since the last reset release, in control cycles
+  task automatic wait_config_restore();
+    while ($realtime < release_at + CONFIG_RESTORE * ctrl_period_ns)
+      @(negedge clk_ctrl);
+  endtask
+
+  // Only config_done is compared, because traffic may already run.
+  task automatic expect_config_restored(string what);
+    logic [31:0] data;
+    wait_config_restore();
+    reg_read_word(ADDR_STATUS, data);
+    if ((data & ST_CONFIG_DONE) == 32'd0)
+      fail($sformatf("%s: STATUS reads %08h, config_done still low %0d control cycles after the release",
+                     what, data, CONFIG_RESTORE));
   endtask
 
   task automatic core_reset(real offset_ns, int length);
@@ -946,6 +1083,7 @@ module fncc_tb;
     #(offset_ns) rst_core_n = 1'b0;
     repeat (length) @(posedge clk_core);
     #(offset_ns / 2.0 + 0.4) rst_core_n = 1'b1;
+    release_at = $realtime;
   endtask
 
   task automatic ctrl_reset(real offset_ns, int length);
@@ -953,6 +1091,7 @@ module fncc_tb;
     #(offset_ns) rst_ctrl_n = 1'b0;
     repeat (length) @(posedge clk_ctrl);
     #(offset_ns / 3.0 + 0.9) rst_ctrl_n = 1'b1;
+    release_at = $realtime;
   endtask
 
   // memory test access
@@ -1184,6 +1323,7 @@ module fncc_tb;
     map_jobs.push_back(tile_job(1, 0));
     ctrl_cycles(4);
     reg_expect(ADDR_REGION, plan(1, 0), "REGION after a core reset");
+    expect_config_restored("core reset with a template loading");
 
     // mid-tile
     wait_map_beats(1, 0, 64, 30000);
@@ -1193,6 +1333,7 @@ module fncc_tb;
     res_mode = 1;
     tpl_jobs.push_back(template_job(2));
     queue_tiles(2);
+    expect_config_restored("core reset in mid-tile");
 
     // record waiting for res_ready, next tile in flight
     wait_tile_done(2, 1, 30000);
@@ -1207,6 +1348,7 @@ module fncc_tb;
     res_stop_count = int'(res_beats_total) + 1;
     tpl_jobs.push_back(template_job(3));
     map_jobs.push_back(tile_job(3, 0));
+    expect_config_restored("core reset with a record waiting");
 
     // between the two beats of a tile record
     while (res_beats_total < longint'(res_stop_count))
@@ -1220,6 +1362,7 @@ module fncc_tb;
     res_stop_count = int'(res_beats_total) + 5;
     tpl_jobs.push_back(template_job(4));
     map_jobs.push_back(tile_job(4, 0));
+    expect_config_restored("core reset inside a tile record");
 
     // inside the region record
     while (res_beats_total < longint'(res_stop_count))
@@ -1248,6 +1391,7 @@ module fncc_tb;
     core_reset(1.7, 2);
     tpl_jobs.push_back(template_job(7));
     queue_tiles(7);
+    expect_config_restored("second core reset while the configuration is resent");
     wait_region_done(7, 40000);
 
     // the region number counts on from 0
@@ -1256,7 +1400,7 @@ module fncc_tb;
     tpl_jobs.push_back(template_job(8));
     queue_tiles(8);
     wait_region_done(8, 30000);
-    ctrl_cycles(STATUS_SETTLE);
+    ctrl_cycles(STATUS_LAG);
     reg_expect(ADDR_STATUS, ST_CONFIG_DONE, "STATUS after the last region");
     reg_expect(ADDR_REGION, plan(8, 0), "REGION after core resets");
     reg_expect(ADDR_FLOOR, plan(8, 1), "FLOOR after core resets");
@@ -1287,6 +1431,7 @@ module fncc_tb;
     reg_expect(ADDR_MASK_MIN, MASK_MIN_RESET, "MASK_MIN after a control reset");
     reg_expect(ADDR_ERROR, 32'd0, "ERROR after a control reset");
     reg_expect(ADDR_ID, ID_VALUE, "ID after a control reset");
+    expect_config_restored("control reset in traffic");
 
     // request raised, not yet acknowledged
     @(negedge clk_ctrl);
@@ -1298,7 +1443,9 @@ module fncc_tb;
     repeat (3) @(posedge clk_ctrl);
     reg_req = 1'b0;
     #(4.1) rst_ctrl_n = 1'b1;
+    release_at = $realtime;
     reg_expect(ADDR_REGION, REGION_RESET, "REGION after a reset during a request");
+    expect_config_restored("control reset during a request");
 
     // acknowledge high, request still high
     @(negedge clk_ctrl);
@@ -1311,7 +1458,9 @@ module fncc_tb;
     repeat (2) @(posedge clk_ctrl);
     reg_req = 1'b0;
     #(7.9) rst_ctrl_n = 1'b1;
+    release_at = $realtime;
     reg_expect(ADDR_MASK_MIN, MASK_MIN_RESET, "MASK_MIN after a reset during an acknowledge");
+    expect_config_restored("control reset during an acknowledge");
 
     // request lowered, acknowledge still high
     @(negedge clk_ctrl);
@@ -1324,7 +1473,9 @@ module fncc_tb;
     #(1.1) rst_ctrl_n = 1'b0;
     repeat (5) @(posedge clk_ctrl);
     #(0.4) rst_ctrl_n = 1'b1;
+    release_at = $realtime;
     reg_expect(ADDR_FLOOR, FLOOR_RESET, "FLOOR after a reset at the end of an access");
+    expect_config_restored("control reset at the end of an access");
 
     // idle port
     ctrl_cycles(7);
@@ -1335,7 +1486,7 @@ module fncc_tb;
 
     // the region keeps its working copy
     wait_region_done(0, 40000);
-    ctrl_cycles(STATUS_SETTLE);
+    ctrl_cycles(STATUS_LAG);
     reg_expect(ADDR_STATUS, ST_CONFIG_DONE, "STATUS after the region");
 
     // The core's copy is back at reset values, so MASK_MIN 32 refuses this template.
@@ -1447,7 +1598,7 @@ module fncc_tb;
     reg_expect(ADDR_STATUS, ST_TPL_VALID | ST_REGION_ACTIVE | ST_BUSY | ST_CONFIG_DONE,
                "STATUS with a tile in flight");
     wait_tile_record(0, 0, 10000);
-    ctrl_cycles(STATUS_SETTLE);
+    ctrl_cycles(STATUS_LAG);
     reg_expect(ADDR_TILES, 32'd1, "TILES after one tile");
     reg_expect(ADDR_ERROR, ERR_MAP_FRAME, "ERROR after a tile without map_last");
     reg_expect(ADDR_STATUS, ST_TPL_VALID | ST_REGION_ACTIVE | ST_CONFIG_DONE, "STATUS between tiles");
@@ -1465,7 +1616,7 @@ module fncc_tb;
     reg_expect(ADDR_STATUS, ST_REGION_ACTIVE | ST_BUSY | ST_CONFIG_DONE, "STATUS after the last tile");
     reg_expect(ADDR_TILES, 32'd2, "TILES after the last tile");
     wait_region_done(0, 20000);
-    ctrl_cycles(STATUS_SETTLE);
+    ctrl_cycles(STATUS_LAG);
     reg_expect(ADDR_ERROR, ERR_MAP_FRAME, "ERROR after a tile with an early map_last");
     reg_expect(ADDR_STATUS, ST_CONFIG_DONE, "STATUS after the region");
     tpl_jobs.push_back(template_job(1));
@@ -1603,10 +1754,10 @@ module fncc_tb;
     core_cycles(20);
     bist_enter();
     bist_all();
-    ctrl_cycles(STATUS_SETTLE);
+    ctrl_cycles(STATUS_LAG);
     reg_expect(ADDR_STATUS, ST_BIST | ST_CONFIG_DONE, "STATUS in memory test mode");
     bist_exit();
-    ctrl_cycles(STATUS_SETTLE);
+    ctrl_cycles(STATUS_LAG);
     reg_expect(ADDR_STATUS, ST_CONFIG_DONE, "STATUS after memory test mode");
 
     // the spectra are invalid, so tiles wait for the next template
@@ -1661,6 +1812,65 @@ module fncc_tb;
     wait_region_done(0, 20000);
     res_mode = 2;
     wait_region_done(1, 90000);
+  endtask
+
+  // status and configuration crossings
+
+  task automatic test_crossing();
+    job_t job;
+    watchdog_cycles = 100000;
+    power_on(1'b0);
+    write_config(0);
+    settle_config();
+
+    // everything the core reports is known after power-on
+    for (int index = 0; index < FIELDS; index++) begin
+      field_set(index, 0);
+      field_checks[index] = 0;
+    end
+    field_set(F_CONFIG_DONE, 1);
+    polling = 1'b1;
+    fork
+      status_poller();
+    join_none
+
+    // a region with a missing map_last and a long pause before tile 1
+    tpl_jobs.push_back(template_job(0));
+    map_jobs.push_back(tile_job(0, 0));
+    job = tile_job(0, 1);
+    job.last_beat = -1;
+    job.pause_beat = 0;
+    job.pause_cycles = 3000;
+    map_jobs.push_back(job);
+    map_jobs.push_back(tile_job(0, 2));
+    wait_region_done(0, 40000);
+    core_cycles(1000);
+
+    // memory test mode with nothing in flight
+    bist_enter();
+    core_cycles(600);
+    bist_exit();
+    core_cycles(600);
+    polling = 1'b0;
+    while (!poller_done)
+      @(negedge clk_ctrl);
+    for (int index = 0; index < FIELDS; index++)
+      if (field_checks[index] == 0)
+        fail($sformatf("status field %0d was never compared", index));
+    note($sformatf("status fields compared %0d, %0d, %0d, %0d, %0d and %0d times",
+                   field_checks[0], field_checks[1], field_checks[2], field_checks[3],
+                   field_checks[4], field_checks[5]));
+    reg_write_word(ADDR_ERROR, ERR_MAP_FRAME);
+    reg_expect(ADDR_ERROR, 32'd0, "ERROR after clearing map_frame");
+
+    // core reset alone, then a region that starts from region number 0
+    core_reset(1.9, 4);
+    expect_config_restored("core reset alone");
+    write_config(1);
+    settle_config();
+    tpl_jobs.push_back(template_job(1));
+    queue_tiles(1);
+    wait_region_done(1, 30000);
   endtask
 
   // image cases
@@ -1726,6 +1936,7 @@ module fncc_tb;
       "mbist": test_mbist();
       "images": test_images();
       "region_size": test_region_size();
+      "crossing": test_crossing();
       default: fail({"unknown test '", test_name, "'"});
     endcase
 

@@ -1,0 +1,124 @@
+source flow/config.tcl
+set_thread_count 2
+
+if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
+    puts "FAIL input: no database given in CHECK_DB"
+    puts "clock_tree: FAIL"
+    exit 1
+}
+set database $::env(CHECK_DB)
+
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+read_db $database
+set block [ord::get_db_block]
+
+set tree_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_*]]
+if {$tree_buffers == 0} {
+    puts "FAIL $database has no clock tree"
+    puts "clock_tree: FAIL"
+    exit 1
+}
+
+# parasitics
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal5
+if {$routed} {
+    # Extraction with the kit's nominal rules, scaled 12% up and down for the
+    # two corners as the route stage does.
+    set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    set spef build/owncheck/[file rootname [file tail $database]]
+    file mkdir build/owncheck
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+    write_spef ${spef}_slow.spef
+    adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+    write_spef ${spef}_fast.spef
+    read_spef -corner slow ${spef}_slow.spef
+    read_spef -corner fast ${spef}_fast.spef
+    set parasitics extracted
+} else {
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/fncc_func.sdc
+set_propagated_clock [all_clocks]
+
+# The rising-edge arrival is taken midway between its early and late values,
+# which removes the 5% derates of the SDC.
+proc latency {clock pin corner} {
+    sta::redirect_string_begin
+    report_arrival -scene $corner -digits 4 $pin
+    set text [sta::redirect_string_end]
+    if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+        return ""
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+set failures 0
+proc summary {clock corner kind pins} {
+    global failures
+    set values {}
+    set missing 0
+    foreach pin $pins {
+        set value [latency $clock $pin $corner]
+        if {$value eq ""} {
+            incr missing
+        } else {
+            lappend values $value
+        }
+    }
+    if {[llength $pins] == 0 || $missing} {
+        puts [format "%-9s %-5s %-10s %5d  FAIL: %d pins without a clock arrival" $clock $corner $kind \
+            [llength $pins] $missing]
+        incr failures
+        return
+    }
+    set values [lsort -real $values]
+    set low [lindex $values 0]
+    set high [lindex $values end]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "%-9s %-5s %-10s %5d %8.3f %8.3f %8.3f %8.3f" $clock $corner $kind [llength $pins] \
+        $low $high $mean [expr {$high - $low}]]
+}
+
+puts "$database, $parasitics, mode func"
+puts [format "%-9s %-5s %-10s %5s %8s %8s %8s %8s" clock corner sinks count min max mean skew]
+set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_*"] -filter "name == A_CLK"]
+foreach clock {clk_core clk_ctrl} {
+    set register_pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend register_pins $pin
+        }
+    }
+    foreach corner {slow fast} {
+        summary $clock $corner registers $register_pins
+        if {$clock eq "clk_core"} {
+            summary $clock $corner sram $sram_pins
+        }
+    }
+}
+puts "latency and skew in ns, rising edge, midway between early and late arrival"
+
+if {$failures} {
+    puts "clock_tree: FAIL"
+    exit 1
+}
+puts "clock_tree: PASS"
