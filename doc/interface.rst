@@ -266,10 +266,10 @@ core by a four-phase request and acknowledge between the clock domains. The
 core takes it into its configuration copy, which a template's first beat
 copies into the region's working copy. A write during a search region
 therefore changes only later regions. A word reaches the core copy at most
-about 20 control cycles after its write is acknowledged, and a template
+20 control cycles after its write is acknowledged, and a template
 whose first beat is taken before that uses the previous value. STATUS,
 ERROR events and TILES are sent from the core the same way, and a read
-returns the last value received, which may lag the core by about 20
+returns the last value received, which may lag the core by at most 20
 control cycles. An error event that occurs while the control domain is in
 reset is lost.
 
@@ -290,6 +290,10 @@ word again, so the core's configuration copy also returns to the reset
 values. The core keeps running: the working copy of an active region is
 unchanged, and tiles, templates and records in flight continue. Until every
 word has arrived again, ``STATUS.config_done`` reads 0 and tpl_ready is low.
+
+When no configuration word is written in the meantime,
+``STATUS.config_done`` reads 1 at most 50 control cycles after the release
+of either reset.
 
 A reset may start in any cycle. The first access after a reset ends may
 start in the first cycle after the release.
@@ -345,6 +349,6 @@ and a template being loaded or transformed is abandoned the same way, while
 a record already queued, even one in the middle of its beats, is still
 sent whole. A tile offered while a template loads waits with map_ready low
 until the template spectra are stored. A read of STATUS, ERROR or TILES
-during traffic returns a value at most about 20 control cycles old. A
+during traffic returns a value at most 20 control cycles old. A
 reset of one domain during a register access or a crossing leaves the
 other domain's copy equal to a value that was written, never a mixture.

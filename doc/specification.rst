@@ -247,10 +247,18 @@ Floorplan
 The outline is a 2:1 rectangle with its northeast quarter removed for the
 camera pre-processor. Utilization is the area of cells and macros over the
 area of the L, 52%. The notch carries no rows, cells, wires or power grid,
-and the LEF abstract describes the L. The first synthesis at the chosen
-word length fixes the outline, and the floorplan script derives it from the
-synthesized area. The derivation and the resulting dimensions are recorded
-with the run in the runs folder.
+and the LEF abstract describes the L. The floorplan script derives the
+outline from the synthesized netlist. Flip-flops are counted at the area of
+their scan twins, the cell area is raised by 10% for the tie cells and
+repair buffers that placement adds, and the nine SRAMs take 0.828 mm². The
+L is three quarters of its 2:1 bounding box, so its height is
+
+    H = sqrt((1.10 * cells + macros) / (0.52 * 1.5))
+
+rounded up to two rows. At ``FFT_WIDTH`` 16 (44,697 cells) this gives a
+bounding box of 2978.64 x 1489.32 um, quarters of 1489.32 x 744.66 um and an
+L of 3.33 mm². The band between the spectrum SRAMs is the quarter height
+less two macro heights, 362 um.
 
 The SRAMs are placed only in R0 and MX, never rotated, because their pins lie
 along one long edge on Metal2, and the pins always face logic.

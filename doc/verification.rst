@@ -61,6 +61,10 @@ core reset                      ``map_ready``, ``tpl_ready`` and ``res_valid`` a
                                 its release
 control reset                   ``reg_ack`` is low while ``rst_ctrl_n`` is low and at the
                                 first two rising edges after its release
+configuration restore           STATUS reads ``config_done`` 50 control cycles after
+                                power-on and after each reset in ``reset_core``,
+                                ``reset_ctrl`` and ``crossing`` that no configuration write
+                                or further reset follows
 register handshake              ``reg_ack`` rises only while ``reg_req`` is high, falls only
                                 after ``reg_req`` has fallen, and ``reg_rdata`` holds while
                                 ``reg_ack`` is high
@@ -72,13 +76,43 @@ memory read-back                ``bist_dout`` equals the bench's copy of the add
 =============================== ============================================================
 
 Register reads are compared with the value that the Interface chapter
-gives. A read of STATUS, ERROR or TILES is made only after the state it
-reports has been stable for 60 control cycles, three times the stated lag.
-A template is offered no sooner than 60 control cycles after the last
-configuration write that it must see. A word of a macro is compared only in
-the bits that the bench has written. What the Interface chapter leaves open
-is not checked: ``scan_out``, the cycle in which ``tpl_ready`` rises after a
-reset, and the depth of the result queue.
+gives. A read of STATUS, ERROR or TILES is made 20 control cycles after the
+state it reports last changed, which is the stated lag, and a template is
+offered 20 control cycles after the last configuration write that it must
+see. A word of a macro is compared only in the bits that the bench has
+written.
+
+In ``crossing`` a poller reads STATUS, ERROR and TILES back to back while
+traffic runs. The bench keeps each reported field with the time from which
+its value is certain, taken from the port events in the table below, and
+compares a read only when that time lies 20 control cycles or more before
+the read's request. A read that shows a change too late, or one that shows
+it before its event, therefore fails. The run fails when any field was never
+compared.
+
+============= ========================================== ======================================
+Field         Certain from                               Unknown from
+============= ========================================== ======================================
+tpl_valid     0 at a template's first beat, 1 at a       the template's last beat, the first
+              tile's first beat, 0 at the last beat of   beat of the region's last tile and
+              the region's last tile and ten cycles      memory test entry
+              after ``bist_en`` falls
+region_active 1 at a template's first beat, 0 when the   the last beat of a refused template and
+              region record's last beat is taken         memory test entry during a region
+config_done   1 after the power-on check                 a reset
+bist          1 three cycles after ``bist_en`` rises, 0  the first cycle after each edge of
+              ten cycles after it falls                  ``bist_en``
+ERROR         ``map_frame`` at the 128th beat of a tile  the first beat of that tile
+              with a wrong ``map_last``
+TILES         0 at a template's first beat, ``k+1`` at   the first beat of tile ``k`` and the
+              the last beat of tile ``k``                end of the region
+============= ========================================== ======================================
+
+What the Interface chapter leaves open is not checked: ``scan_out``, the
+cycle in which ``tpl_ready`` rises after a reset, the depth of the result
+queue, when ``STATUS.busy`` changes and when ``STATUS.tpl_valid`` is set
+after a template. No run raises ``test_mode`` or ``scan_en``, because the
+chapter gives no behaviour for them beyond the scan chains.
 
 Case files
 ----------
@@ -148,8 +182,8 @@ Test plan
 
 Every run checks every record and every port rule above. The table gives
 what each run adds and the design-review findings that it covers. Regions
-hold one to nine tiles except in ``region_size``, so that all ten runs take
-about 470,000 core cycles, or a few seconds of Verilator, together.
+hold one to nine tiles except in ``region_size``, so that all eleven runs
+take about 500,000 core cycles, or a few seconds of Verilator, together.
 
 =============== ============================================================== ===============
 Run             Scenario                                                       Findings
@@ -174,14 +208,16 @@ reset_core      ``rst_core_n`` alone while a template is transformed with a    R
                 ``res_ready`` and the next tile in flight, between the beats
                 of a tile record, inside a region record, inside a template
                 and with a template waiting for the configuration; a beat is
-                offered in the first cycle after every release, and the
-                region number restarts at 0
+                offered in the first cycle after every release, the region
+                number restarts at 0, and ``config_done`` is read back after
+                every release that no reset follows at once
 reset_ctrl      ``rst_ctrl_n`` alone during traffic with a configuration word  R7, S4
                 crossing, and with ``reg_req`` raised, with ``reg_ack`` high,
                 after ``reg_req`` has fallen and on an idle port, each
                 followed by an access in the first cycle after the release;
-                the running region keeps its working copy, and the next
-                templates see the reset MASK_MIN and FLOOR
+                ``config_done`` is read back after the resets that no write
+                follows, the running region keeps its working copy, and the
+                next templates see the reset MASK_MIN and FLOOR
 registers       reset values, every field with clamping of REGION, read-only   S4
                 registers, all unlisted addresses, W1C of each ERROR bit
                 (``tpl_frame``, ``map_frame`` with a missing and an early
@@ -196,9 +232,9 @@ mbist           entry in mid-tile, accesses from the eighth cycle, walking     R
                 addresses, walking data bits and bit masks on all nine
                 macros, enables without ``bist_men``,
                 address aliasing of ``u_en``, unused selects, exit, tiles
-                held back until a new template, and a second entry with a
-                tile record waiting on ``res_ready``, which must still leave
-                whole
+                held back until a new template, a second entry with a tile
+                record waiting on ``res_ready`` and a third after the first
+                beat of a region record, both of which must still leave whole
 images          a 7 x 1 region of all-zero, zero and constant, constant,       R2, R3, S3
                 constant and dark, half-shadowed, textured and flat bright
                 (mean 128, sigma 20) tiles against a template cut from the
@@ -206,6 +242,12 @@ images          a 7 x 1 region of all-zero, zero and constant, constant,       R
 region_size     a 17 x 1 and a 1 x 17 region, so that every bit of ``tile_x``, R5
                 ``tile_y``, TILES and the tile count of the region record is
                 used, the second with ``res_ready`` toggled pseudo-randomly
+crossing        a 3 x 1 region with a pause of 3,000 cycles and a missing      R7, S4
+                ``map_last`` before tile 1, then memory test mode with nothing
+                in flight, while the poller above checks every read of
+                STATUS, ERROR and TILES against the lag; then a core reset
+                alone, ``config_done`` read back 50 control cycles after its
+                release, and a 1 x 1 region numbered 0
 =============== ============================================================== ===============
 
 The workload run prints three figures. ``tile_interval_cycles`` is the
@@ -220,3 +262,159 @@ template_switch) * 8.333 ns``, reaches 38 ms.
 No run sets ``ERROR.overflow`` or a tile record's overflow flag, because the
 arithmetic cannot wrap for an accepted template (see the Arithmetic
 chapter), so no input reaches them.
+
+Mutants
+-------
+
+Sign-off draws mutants from the RTL and counts one as caught when a run
+fails or hangs. The mutants below survive every run of the default draw or
+of seed 2, because nothing that they change reaches a port.
+
+=============================================== =========================================================
+Mutant                                          Why no port shows it
+=============================================== =========================================================
+``A_BIST_REN`` of ``u_ts0`` held high           A test write then also reloads the macro's read
+                                                register. ``bist_dout`` is loaded only for a test read,
+                                                and that read reloads the register two cycles before
+                                                ``bist_dout`` samples it. The datapath reads the macro
+                                                only after reads of its own.
+bit 1 of ``factor_3`` held low in the           Only the digit pattern 111 changes, from zero to a
+negative-digit term of the column engine's      negative zero, whose inverted row and carry add up to
+``digits_3``                                    the same product.
+``sums_addr`` of the normalizer loaded in       The column engine delivers bins ``2m`` and ``2m+1`` in
+every cycle                                     consecutive steps, with equal bits 3:0 and the same
+                                                transform, so the address loaded after an offset is the
+                                                offset's own.
+``overflow_event`` held low                     No input makes a tile record overflowed.
+``best_key`` also loaded when ``pick_first``    No key of the previous tile is still in the picker's
+arrives                                         stream when a tile's first offset arrives, and the
+                                                tile's first winning offset overwrites ``best_key``.
+``out_last`` of the column engine not           It differs only while the engine is stopped with a last
+qualified by ``out_valid``                      point at its output, which needs a gap in the column
+                                                input while a pass enters. The transpose buffer feeds
+                                                every column pass without a gap, whatever the ports do.
+buffer B of the transpose read whenever it is   The extra reads only reload the macro's read register
+not written                                     after the register has been sampled for the reads that
+                                                the column passes ask for.
+=============================================== =========================================================
+
+Own checks
+----------
+
+Four scripts check what sign-off does not measure: the scan chains in shift
+mode, unknown values at the control outputs after reset, the area of the
+hold buffers and the latency and skew of the clock tree. Each runs from the
+project's root on the database or netlist that it is given, prints its
+figures and ends with the line ``NAME: PASS`` or ``NAME: FAIL``. It exits
+with status 1 on a failure and also when it cannot run. Netlists written
+from a database, the generated testbenches and extracted parasitics are
+placed in ``build/owncheck/``.
+
+.. code-block:: sh
+
+   python3 scripts/scan_shift.py build/flow/route.odb
+   python3 scripts/reset_xcheck.py build/flow/synth.v
+   CHECK_DB=build/flow/route.odb openroad -no_init -exit scripts/hold_share.tcl
+   CHECK_DB=build/flow/route.odb openroad -no_init -exit scripts/clock_tree.tcl
+
+========================= ============================= =================================================
+Script                    Input                         Fails when
+========================= ============================= =================================================
+``scan_shift.py``         database or netlist           a chain is broken or empty, or shifts a wrong bit
+``reset_xcheck.py``       database or netlist           a checked output is unknown
+``hold_share.tcl``        database after hold repair    hold buffers exceed 8% of the standard-cell area,
+                                                        or no hold buffer can be found
+``clock_tree.tcl``        database after the clock tree a latency cannot be computed
+========================= ============================= =================================================
+
+Netlist simulation
+~~~~~~~~~~~~~~~~~~
+
+Both simulations run in Icarus with the kit's cell and SRAM models. A
+database is written out by OpenROAD without its fill cells. Icarus does not
+accept the specify blocks of the kit's cell models, so the scripts simulate
+a copy without them, in which each flip-flop output changes 0.1 ns after its
+clock edge. In a zero-delay simulation a flip-flop late on the clock tree
+could otherwise take the new value of its neighbour.
+
+Scan shift
+~~~~~~~~~~
+
+The script traces every chain in the netlist from ``scan_in[i]``, through
+each scan flip-flop from SCD to Q, to ``scan_out[i]``. Buffers, hold delay
+cells and inverters on the way are followed. A chain that forks, loops or
+does not reach its output fails before any simulation. The testbench holds
+``test_mode`` and ``scan_en`` high and both resets high, and drives
+``clk_core`` and ``clk_ctrl`` with one 25 MHz clock. In test mode each
+engine's clock gate passes the clock and each ``reset_sync`` passes its
+port's reset straight through.
+
+A pseudo-random sequence is shifted into all eight chains at once for the
+longest chain's length plus 100 cycles. A chain passes when the 100 bits at
+its ``scan_out`` that follow exactly its traced length in cycles equal the
+bits sent, inverted where the chain holds an odd number of inverters. A
+chain of length 0 fails.
+
+Reset from an unknown state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench gives no initial value, so every flip-flop and SRAM word
+starts unknown. Both resets are low from the start with both clocks
+running (``clk_core`` at 8.333 ns, ``clk_ctrl`` at 20 ns) and are released
+together at 203 ns, away from either clock edge. Every other input is held
+low, which is its idle value. Each output below is sampled at every falling
+edge of its clock from 100 ns until the release and again from 100 ns after
+the release until 10 us. Any X or Z bit fails the check. The control domain
+sends its configuration again after the release, so ``tpl_ready`` rises
+within that time, and the script prints when it did.
+
+============= ==============================================================
+Output        Expected after reset
+============= ==============================================================
+``map_ready`` low, since no template is loaded
+``tpl_ready`` low in reset, high once the configuration has been received
+``res_valid`` low, since no record is due
+``res_last``  known, because it is sampled with ``res_valid``
+``reg_ack``   low, since no request is made
+``bist_dout`` known, because the Interface chapter makes no exception for it
+              before the first read
+============= ==============================================================
+
+``res_data`` and ``reg_rdata`` are not checked, because they are defined
+only while ``res_valid`` or ``reg_ack`` is high. ``scan_out`` is left open
+by the Interface chapter outside shift mode.
+
+Hold buffer share
+~~~~~~~~~~~~~~~~~
+
+The share is the cell area of the hold buffers over the standard-cell area,
+and must not exceed 8% after the flight ECO. A hold buffer is an instance
+named ``hold`` followed by a number, which is the name that
+``repair_timing -hold`` gives every buffer it inserts. A delay cell that an
+ECO inserts by hand must be named the same way, with ``insert_buffer
+-buffer_name``, or it is not counted. Delay cells under other names are
+counted and printed as a note. The total is the area of every standard cell
+except fill, decap and antenna cells, and the SRAMs are left out. A database
+without any hold buffer fails, because its hold buffers cannot be told
+apart from other cells.
+
+Clock tree figures
+~~~~~~~~~~~~~~~~~~
+
+The database must hold a clock tree (instances named ``clkbuf_*``), so
+``cts.odb`` or a later one. It is timed as the flow times it after the
+tree, with the slow and fast Liberty as two corners,
+``constraints/fncc_func.sdc`` read after ``clock_tree_built`` is set, and
+propagated clocks. A routed database is extracted with the kit's rules,
+scaled by 1.12 for the slow corner and 0.88 for the fast one as in the
+route stage. Otherwise placement parasitics are estimated.
+
+For each clock and corner the script prints the latency of the rising edge
+at the registers' clock pins and, for ``clk_core``, at the SRAMs' A_CLK
+pins: the least, the largest and the mean, and the skew as the largest less
+the least. Each latency is taken midway between the early and the late
+arrival, which removes the 5% derates. The SRAM pins are listed apart,
+because their branches are tapped ahead of the register tree on purpose.
+No limit is set for these figures. The script fails only when a pin has no
+arrival of its clock, or when a register is clocked by neither clock or by
+both.

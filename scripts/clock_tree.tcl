@@ -65,7 +65,8 @@ proc latency {clock pin corner} {
     sta::redirect_string_begin
     report_arrival -scene $corner -digits 4 $pin
     set text [sta::redirect_string_end]
-    if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+    set pattern [format {\(%s \^\) r (-?[0-9.]+):(-?[0-9.]+)} $clock]
+    if {![regexp $pattern $text -> early late]} {
         return ""
     }
     return [expr {($early + $late) / 2}]
@@ -98,22 +99,34 @@ proc summary {clock corner kind pins} {
         $low $high $mean [expr {$high - $low}]]
 }
 
+proc register_pins {args} {
+    set pins {}
+    foreach pin [all_registers {*}$args -clock_pins] {
+        if {![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
 puts "$database, $parasitics, mode func"
 puts [format "%-9s %-5s %-10s %5s %8s %8s %8s %8s" clock corner sinks count min max mean skew]
 set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_*"] -filter "name == A_CLK"]
+set clocked 0
 foreach clock {clk_core clk_ctrl} {
-    set register_pins {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        if {![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            lappend register_pins $pin
-        }
-    }
+    set pins [register_pins -clock $clock]
+    incr clocked [llength $pins]
     foreach corner {slow fast} {
-        summary $clock $corner registers $register_pins
+        summary $clock $corner registers $pins
         if {$clock eq "clk_core"} {
             summary $clock $corner sram $sram_pins
         }
     }
+}
+set stray [expr {[llength [register_pins]] - $clocked}]
+if {$stray} {
+    puts "FAIL $stray registers are clocked by neither clock or by both"
+    incr failures
 }
 puts "latency and skew in ns, rising edge, midway between early and late arrival"
 

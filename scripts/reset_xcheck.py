@@ -96,7 +96,7 @@ def main():
         return 1
     OUT.mkdir(parents=True, exist_ok=True)
     netlist = netlist_from(sys.argv[1])
-    ports, aliases, cells = read_netlist(netlist)
+    ports = read_netlist(netlist)[0]
     missing = set(CHECKED) - {name for direction, width, name in ports if direction == "output"}
     if missing:
         raise RuntimeError(f"{netlist} has no output {', '.join(sorted(missing))}")

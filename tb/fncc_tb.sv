@@ -324,12 +324,12 @@ module fncc_tb;
 
   // What the core reports, with the time from which the report is certain.
   // A field is unknown while the Interface chapter leaves its timing open.
-  localparam int F_TPL_VALID = 0;
-  localparam int F_REGION_ACTIVE = 1;
-  localparam int F_CONFIG_DONE = 2;
-  localparam int F_BIST = 3;
-  localparam int F_ERROR = 4;
-  localparam int F_TILES = 5;
+  localparam int FIELD_TPL_VALID = 0;
+  localparam int FIELD_REGION_ACTIVE = 1;
+  localparam int FIELD_CONFIG_DONE = 2;
+  localparam int FIELD_BIST = 3;
+  localparam int FIELD_ERROR = 4;
+  localparam int FIELD_TILES = 5;
   localparam int FIELDS = 6;
 
   bit field_known [FIELDS];
@@ -564,12 +564,12 @@ module fncc_tb;
         if (map_job_beats == 0) begin
           tile_first[map_job.region][map_job.tile] = cycle;
           map_tile_start = cycle;
-          field_set(F_TPL_VALID, 1);
-          field_unknown(F_TILES);
+          field_set(FIELD_TPL_VALID, 1);
+          field_unknown(FIELD_TILES);
           if (map_job.tile == region_tiles(map_job.region) - 1)
-            field_unknown(F_TPL_VALID);
+            field_unknown(FIELD_TPL_VALID);
           if (map_job.last_beat != 127 || map_job.extra_last_beat >= 0)
-            field_unknown(F_ERROR);
+            field_unknown(FIELD_ERROR);
         end
         else if (cycle - map_tile_start < longint'(8 * (map_job_beats - 1))) begin
           fail($sformatf("map beat %0d taken %0d cycles after beat 0", map_job_beats, cycle - map_tile_start));
@@ -580,13 +580,13 @@ module fncc_tb;
           tile_last[map_job.region][map_job.tile] = cycle;
           tile_done[map_job.region][map_job.tile] = 1'b1;
           expect_tile(map_job.region, map_job.tile);
-          field_set(F_TILES, map_job.tile + 1);
+          field_set(FIELD_TILES, map_job.tile + 1);
           if (map_job.last_beat != 127 || map_job.extra_last_beat >= 0)
-            field_set(F_ERROR, field_value[F_ERROR] | int'(ERR_MAP_FRAME));
+            field_set(FIELD_ERROR, field_value[FIELD_ERROR] | int'(ERR_MAP_FRAME));
           if (map_job.tile == region_tiles(map_job.region) - 1) begin
             expect_region(map_job.region);
             map_closed = 1'b1;
-            field_set(F_TPL_VALID, 0);
+            field_set(FIELD_TPL_VALID, 0);
           end
         end
       end
@@ -610,16 +610,16 @@ module fncc_tb;
       if (tpl_busy) begin
         if (tpl_job_beats == 0) begin
           map_closed = 1'b1;
-          field_set(F_REGION_ACTIVE, 1);
-          field_set(F_TPL_VALID, 0);
-          field_set(F_TILES, 0);
+          field_set(FIELD_REGION_ACTIVE, 1);
+          field_set(FIELD_TPL_VALID, 0);
+          field_set(FIELD_TILES, 0);
         end
         tpl_job_beats++;
         template_beats[tpl_job.region] = tpl_job_beats;
         if (tpl_job_beats == 128) begin
-          field_unknown(F_TPL_VALID);
+          field_unknown(FIELD_TPL_VALID);
           if (region_refused(tpl_job.region))
-            field_unknown(F_REGION_ACTIVE);
+            field_unknown(FIELD_REGION_ACTIVE);
         end
         if (tpl_job_beats == 128 && !region_refused(tpl_job.region)) begin
           map_closed = 1'b0;
@@ -671,8 +671,8 @@ module fncc_tb;
           else begin
             region_done[entry.region] = 1'b1;
             tpl_closed = 1'b0;
-            field_set(F_REGION_ACTIVE, 0);
-            field_unknown(F_TILES);
+            field_set(FIELD_REGION_ACTIVE, 0);
+            field_unknown(FIELD_TILES);
           end
         end
       end
@@ -697,18 +697,18 @@ module fncc_tb;
       if (bist_high_edges >= 8 && bist_men && bist_ren)
         bist_model_read(bist_sel, bist_addr);
       if (bist_high_edges == 0) begin
-        field_unknown(F_BIST);
-        field_unknown(F_TPL_VALID);
-        field_unknown(F_TILES);
-        if (!(field_known[F_REGION_ACTIVE] && field_value[F_REGION_ACTIVE] == 0))
-          field_unknown(F_REGION_ACTIVE);
+        field_unknown(FIELD_BIST);
+        field_unknown(FIELD_TPL_VALID);
+        field_unknown(FIELD_TILES);
+        if (!(field_known[FIELD_REGION_ACTIVE] && field_value[FIELD_REGION_ACTIVE] == 0))
+          field_unknown(FIELD_REGION_ACTIVE);
       end
       if (bist_high_edges == 2)
         map_closed = 1'b1;
 
       // STATUS.bist is set from the cycle after bist_en is seen high
       if (bist_high_edges == 3)
-        field_set(F_BIST, 1);
+        field_set(FIELD_BIST, 1);
       bist_high_edges++;
       bist_low_edges = 0;
       bist_was_on = 1'b1;
@@ -718,12 +718,12 @@ module fncc_tb;
       bist_reads.delete();
       bist_expect_known = 64'd0;
       if (bist_low_edges == 0 && bist_was_on)
-        field_unknown(F_BIST);
+        field_unknown(FIELD_BIST);
 
       // the macros are back in functional use eight cycles after the fall
       if (bist_low_edges == 10 && bist_was_on) begin
-        field_set(F_BIST, 0);
-        field_set(F_TPL_VALID, 0);
+        field_set(FIELD_BIST, 0);
+        field_set(FIELD_TPL_VALID, 0);
       end
       bist_low_edges++;
     end
@@ -998,16 +998,16 @@ module fncc_tb;
     while (polling) begin
       started = $realtime;
       reg_read_word(ADDR_STATUS, data);
-      check_field(F_TPL_VALID, int'(data[0]), started, "STATUS.tpl_valid");
-      check_field(F_REGION_ACTIVE, int'(data[1]), started, "STATUS.region_active");
-      check_field(F_CONFIG_DONE, int'(data[3]), started, "STATUS.config_done");
-      check_field(F_BIST, int'(data[4]), started, "STATUS.bist");
+      check_field(FIELD_TPL_VALID, int'(data[0]), started, "STATUS.tpl_valid");
+      check_field(FIELD_REGION_ACTIVE, int'(data[1]), started, "STATUS.region_active");
+      check_field(FIELD_CONFIG_DONE, int'(data[3]), started, "STATUS.config_done");
+      check_field(FIELD_BIST, int'(data[4]), started, "STATUS.bist");
       started = $realtime;
       reg_read_word(ADDR_ERROR, data);
-      check_field(F_ERROR, int'(data), started, "ERROR");
+      check_field(FIELD_ERROR, int'(data), started, "ERROR");
       started = $realtime;
       reg_read_word(ADDR_TILES, data);
-      check_field(F_TILES, int'(data), started, "TILES");
+      check_field(FIELD_TILES, int'(data), started, "TILES");
     end
     poller_done = 1'b1;
   endtask
@@ -1062,7 +1062,6 @@ module fncc_tb;
     reg_expect(ADDR_STATUS, ST_CONFIG_DONE, "STATUS after power-on");
   endtask
 
-  // time since the last reset release, in control cycles
   task automatic wait_config_restore();
     while ($realtime < release_at + CONFIG_RESTORE * ctrl_period_ns)
       @(negedge clk_ctrl);
@@ -1787,11 +1786,23 @@ module fncc_tb;
     bist_pause(6);
     bist_exit();
 
+    // entry inside a region record, which must still leave whole
     write_config(3);
     settle_config();
+    res_mode = 3;
+    res_stop_count = int'(res_beats_total) + 3;
     tpl_jobs.push_back(template_job(3));
     map_jobs.push_back(tile_job(3, 0));
-    wait_region_done(3, 30000);
+    while (res_beats_total < longint'(res_stop_count))
+      @(negedge clk_core);
+    core_cycles(30);
+    if (!res_valid)
+      fail("region record not waiting before memory test entry");
+    bist_enter();
+    core_cycles(40);
+    res_mode = 0;
+    wait_region_done(3, 2000);
+    bist_exit();
   endtask
 
   // regions as wide and as high as the tile fields need
@@ -1828,7 +1839,7 @@ module fncc_tb;
       field_set(index, 0);
       field_checks[index] = 0;
     end
-    field_set(F_CONFIG_DONE, 1);
+    field_set(FIELD_CONFIG_DONE, 1);
     polling = 1'b1;
     fork
       status_poller();
