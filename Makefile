@@ -124,3 +124,17 @@ ci-layout: ci-flow
 .PHONY: model
 model:
 	python3 model/gen_cases.py
+
+# whole sign-off on the routed database, then the project's own checks
+.PHONY: signoff own-checks
+signoff: finish
+	status=0; \
+	signoff run signoff/fncc.toml -D out=$(OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks: finish
+	python3 scripts/scan_shift.py $(OUT)/final.odb
+	python3 scripts/reset_xcheck.py $(OUT)/final.odb
+	CHECK_DB=$(OUT)/final.odb $(OPENROAD) scripts/hold_share.tcl
+	CHECK_DB=$(OUT)/final.odb $(OPENROAD) scripts/clock_tree.tcl

@@ -141,7 +141,10 @@ estimate_parasitics -global_routing
 report_slack "global func"
 
 # antennas and fill
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# Global routes are repaired to half the antenna limit. A 30% margin left 147
+# nets over the limit after detailed routing, and each repair there costs
+# another routing pass.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 50
 check_placement -verbose
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fillers

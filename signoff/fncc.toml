@@ -1,14 +1,16 @@
 include = "signoff/fncc.limits.toml"
 design = "design.json"
 
-# the routed database by default; an earlier stage's for partial runs
+# the routed database of the flow's folder by default; an earlier stage's
+# for partial runs
 [vars]
+out = "build/flow"
 db = "final"
 
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/$db.odb"
-gds = "build/flow/final.gds"
+synth = "$out/synth.v"
+odb = "$out/$db.odb"
+gds = "$out/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
