@@ -171,13 +171,14 @@ write_db $out/route.odb
 
 # extracted timing
 # The kit's extraction rules are nominal. The slow and fast corners take the
-# capacitance 12% up and down, as sign-off does.
+# capacitance 12% up and down, as sign-off does. Each adjust_rc scales the
+# extracted values, not the previous adjustment.
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $out/route_slow.spef
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
 write_spef $out/route_fast.spef
 read_spef -corner slow $out/route_slow.spef
 read_spef -corner fast $out/route_fast.spef

@@ -57,7 +57,7 @@ report_worst_slack -min
 # timing model, one corner a session
 write_timing_model -library_name fncc_$corner -cell_name fncc $views/fncc_$corner.lib
 if {$corner ne "typ"} {
-    return
+    exit
 }
 
 file copy -force $out/final.v $views/fncc.v

@@ -120,6 +120,9 @@ from both clocks into every flop (-9.5 ns), so it was dropped.
 Not checked
 -----------
 
-The figures rest on placement parasitics. The typical corner was not
-timed. The routed database of the next run was built from the same script
-before the repair order was settled, on the placement just before this one.
+The figures rest on placement parasitics, which proved about half the
+extracted wire capacitance (second_route). The typical corner was not
+timed. The routed databases were built from the tree of an earlier form of
+the script, which repaired the modes in the order func, shift, mbist under
+the constraints of that time, on the placement just before this one. That
+tree read +0.109 ns of setup and +0.060 ns of hold after repair.

@@ -1,6 +1,9 @@
 include = "signoff/fncc.limits.toml"
 design = "design.json"
 
+# 45,000 cells and nine SRAMs on a 3 mm outline: every tool gets four times its time-out
+patience = 4
+
 # the routed database of the flow's folder by default; an earlier stage's
 # for partial runs
 [vars]
@@ -78,3 +81,8 @@ reason = "the record formats keep bits 55:50 at zero and use kind codes 1 to 3, 
 what = "unread_input"
 names = ["tpl_data[9]", "tpl_data[10]", "tpl_data[11]", "tpl_data[12]", "tpl_data[13]", "tpl_data[14]", "tpl_data[25]", "tpl_data[26]", "tpl_data[27]", "tpl_data[28]", "tpl_data[29]", "tpl_data[30]"]
 reason = "bits 14:9 of each template half are reserved and must be sent as zero"
+
+# the extra rules run on one core for over an hour at this size; a release
+# leaves them out too
+[decks]
+extra_rules = false

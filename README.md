@@ -9,7 +9,7 @@ sub-pixel fit and the four best matches of every search region. It is one
 flat block in IHP SG13G2 at 120 MHz, in an L-shaped outline whose northeast
 quarter is left to the camera pre-processor.
 
-![placed fncc](runs/notch_legalization.png)
+![routed fncc](runs/second_route.png)
 
 The specification is in [doc/](doc/): the plan with its floorplan, clocks
 and schedule (specification.rst), the ports, registers and records
@@ -19,38 +19,48 @@ word-length analysis (arithmetic.rst), the testbench and its test plan
 
 ## Status
 
-Figures below come from commit 791fc6b unless a run is named; runs are
-recorded in [runs/](runs/).
+Figures below come from commit 791fc6b, whose RTL, bench and flow through
+placement are unchanged since, and from the runs recorded in [runs/](runs/).
+The routed database of runs second_route and first_signoff was built from
+an uncommitted RTL state between commits 4d00c13 and 0befe9a, one revision
+before the spectrum multiplier's area rework. The block is not signed off.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at the slow corner | 120 MHz, setup slack >= 0 | +0.102 ns after detailed placement (func and mbist), +4.711 ns (shift) | `make ci-flow`, run notch_legalization |
-| Hold at the fast corner | >= 0 with 40 ps uncertainty, 60 ps in the flow | +0.060 ns after the clock tree | run clock_tree (previous netlist revision) |
+| Core clock at the slow corner | 120 MHz, setup slack >= 0 | -2.276 ns after routing (sign-off, func and mbist), +0.102 ns after detailed placement | runs first_signoff, notch_legalization |
+| Hold in every mode and corner | >= 0 with 40 ps uncertainty, 60 ps in the flow | +0.042 ns after routing (sign-off) | run first_signoff |
 | Tile interval | <= 4,400 cycles | 3,267 cycles | bench workload |
 | Peak latency | <= 6,000 cycles | 2,892 cycles | bench workload |
 | Template switch | counted in the search time | 6,089 cycles | bench workload |
 | 512x512 search | < 38 ms | 27.9 ms | from the three figures above |
 | Cells | about 32,000 (limit 64,000) | 44,697 at FFT_WIDTH 16 | run word_length |
-| Utilization of the L | 52% | 52.0% | `scripts/check_floorplan.tcl` |
-| Max transition | 1.5 ns (1.0 ns after the ECO) | repaired to 1.0 ns in the flow | not yet measured by signoff |
-| Hold buffers | < 8% of cell area after the ECO | 0.56% | `scripts/hold_share.tcl` on the clock-tree database |
-| Static IR drop | 3% per rail | not measured | |
-| DRC and LVS | clean | not run | |
+| Utilization of the L | 52% | 52.0% after placement | `scripts/check_floorplan.tcl` |
+| Max transition | 1.5 ns (1.0 ns after the ECO) | 811 pins above 1.5 ns after routing, worst 3.42 ns | run first_signoff |
+| Hold buffers | < 8% of cell area after the ECO | 0.56% (before the ECO) | `scripts/hold_share.tcl` on the routed database |
+| Static IR drop | 3% per rail | not computed: VDD is cut in one row beside the notch | run first_signoff |
+| DRC and LVS | clean | 2 NW.b1 markers; LVS open on the same VDD cut | run first_signoff |
 | Line and branch coverage | 90% | 95.8% and 95.8% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff mutants, default draw |
+| Power on the workload | reported | 77.7 mW at the typical corner | run first_signoff |
 
 Closed: the specification, interface and arithmetic chapters, the reference
 model and word-length analysis, the RTL of every unit, the testbench (eleven
-runs, all passing, mutants and coverage passing), the constraints of the
-three modes, and the flow through detailed placement with setup met at the
-slow corner in every mode, the floorplan check and the early sign-off.
+runs, all passing, with mutants and coverage passing), the constraints of
+the three modes, the flow through detailed placement with setup met at the
+slow corner in every mode, the floorplan check and the early sign-off, and
+a first pass through clock tree, routing and GDS with clean global and
+detailed routing (no overflow, no router or antenna markers).
 
-Open: the block is not signed off. The clock tree, routing, GDS and the
-whole sign-off run in every mode are the next work, and the flight-stepping
-ECO follows them. The cell count is 40% above the planned 32,000, because
+Open: the block is not signed off. After routing, setup fails by 2.37 ns in
+functional and memory test modes and 1,688 pins exceed the 1.0 ns slew
+target, because every repair before routing estimated wires at about half
+their extracted capacitance (run second_route). The next pass estimates
+wires with the extracted figure from placement on and repairs again on
+extracted parasitics after routing. The flight-stepping ECO follows a
+signed-off base. The cell count is 40% above the planned 32,000, because
 the word-length analysis needs 16-bit words and the multipliers map larger
-than the plan assumed. Known misses and weaknesses are listed in
-doc/verification.rst (surviving mutants) and signoff/pending.
+than the plan assumed. Every sign-off miss stands in signoff/pending with
+its figure, and surviving mutants are listed in doc/verification.rst.
 
 ## Building and testing
 
