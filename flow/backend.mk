@@ -1,7 +1,7 @@
 CORNERS := slow typ fast
 
-cts_digest := $(call digest,flow/cts.tcl,$(detail_digest))
-route_digest := $(call digest,flow/route.tcl,$(cts_digest))
+cts_digest := $(call digest,flow/cts.tcl flow/repair_setup.tcl,$(detail_digest))
+route_digest := $(call digest,flow/route.tcl flow/repair_setup.tcl,$(cts_digest))
 finish_digest := $(call digest,flow/finish.tcl,$(route_digest))
 views_digest := $(call digest,flow/views.tcl,$(finish_digest))
 

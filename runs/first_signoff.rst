@@ -48,7 +48,25 @@ out=build/final -D db=cts``) passed: equiv in 29 s, rtl in 587 s with 244
 of 23,697 points resting on random cycles, structure and crossings.
 
 Own checks on the same routed database: ``scripts/hold_share.tcl`` gave 332
-hold buffers, 0.56% of the standard-cell area.
+hold buffers, 0.56% of the standard-cell area, and
+``scripts/scan_shift.py`` shifted 100 bits through each of the eight chains
+(six of 1,171 or 1,172 flip-flops on ``clk_core``, 79 and 80 on
+``clk_ctrl``) with no wrong bit.
+
+.. code-block:: text
+
+   build/owncheck/final.v: 7186 of 7186 scan flops on chains
+   chain 5: 1172 flops, 0 of 100 bits wrong, PASS
+   chain 7: 80 flops, 0 of 100 bits wrong, PASS
+   scan_shift: PASS
+
+``scripts/reset_xcheck.py`` on the same netlist found no unknown value on
+the checked control outputs after both resets were released.
+
+.. code-block:: text
+
+   1664 samples, 0 unknown values
+   reset_xcheck: PASS
 
 Next
 ----
