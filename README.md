@@ -51,16 +51,23 @@ slow corner in every mode, the floorplan check and the early sign-off, and
 a first pass through clock tree, routing and GDS with clean global and
 detailed routing (no overflow, no router or antenna markers).
 
-Open: the block is not signed off. After routing, setup fails by 2.37 ns in
-functional and memory test modes and 1,688 pins exceed the 1.0 ns slew
-target, because every repair before routing estimated wires at about half
-their extracted capacitance (run second_route). The next pass estimates
-wires with the extracted figure from placement on and repairs again on
-extracted parasitics after routing. The flight-stepping ECO follows a
-signed-off base. The cell count is 40% above the planned 32,000, because
-the word-length analysis needs 16-bit words and the multipliers map larger
-than the plan assumed. Every sign-off miss stands in signoff/pending with
-its figure, and surviving mutants are listed in doc/verification.rst.
+Open: the block is not signed off. After routing, sign-off reads setup at
+-2.28 ns in functional and memory test modes, recovery at -1.11 ns on the
+datapath reset, and 811 pins over the 1.5 ns slew limit, because every
+repair before routing estimated wires at about half their extracted
+capacitance (run second_route). A VDD rail is cut in the row under the
+notch's south edge, so the grid, LVS and IR drop checks fail, and the kit's
+deck marks two NW.b1 places. The routed database came from the back-end
+scripts run by hand on an older RTL state, so equivalence against the
+current RTL fails on it while the clock-tree database of the current
+netlist passes. The next pass estimates wires with the extracted figure
+from placement on, repairs again on extracted parasitics after routing,
+mends the notch row, buffers the ports and routes the current netlist
+through make. The flight-stepping ECO follows a signed-off base. The cell
+count is 40% above the planned 32,000, because the word-length analysis
+needs 16-bit words and the multipliers map larger than the plan assumed.
+Every sign-off miss stands in signoff/pending with its figure (run
+first_signoff), and surviving mutants are listed in doc/verification.rst.
 
 ## Building and testing
 
@@ -68,7 +75,7 @@ The test command is `make ci`, which `.ci/run` calls: the sign-off
 command's lock, design, bench and mutant checks, and the flow through
 synthesis, floorplan, power grid, scan replacement, global and detailed
 placement, with the floorplan check and the early sign-off of the placed
-database. It takes about 20 minutes on 15 cores.
+database. It takes about 22 minutes on 15 cores.
 
 | Command | What it does |
 |---|---|
@@ -76,7 +83,8 @@ database. It takes about 20 minutes on 15 cores.
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `detail` | the flow through detailed placement, each stage into build/flow/ |
 | `make cts`, `route`, `finish`, `views` | clock tree, routing, GDS and hand-off views |
 | `make model` | the bench's cases from the reference model |
-| `signoff run signoff/fncc.toml` | the whole sign-off on the routed database |
+| `make signoff` | the flow to GDS, the whole sign-off and the project's own checks |
+| `signoff run signoff/fncc.toml` | the whole sign-off on the routed database in build/flow/ |
 
 A stage runs again when the content of its inputs changes. The tools
 needed are the installed `signoff` command (the project's sign-off, which
