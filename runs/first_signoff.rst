@@ -34,13 +34,16 @@ slack       setup -2.276 ns, recovery -1.111 ns wires estimated at half their ex
 clocks      178 ps slew at 5 register pins      test-bus registers beside the notch
 electrical  811 slew and 31 capacitance misses  the same wire estimate; SRAM read data up to 134.8 fF
 electrical  341 ports without a buffer          the flow inserts no port buffers
-record      no row in runs/signoff.csv          first whole run
 =========== =================================== =========================================================
 
 The worst setup path runs from the memory test entry register to
 ``bist_dout`` through the read-back mux that gathers all nine SRAMs, and the
 worst recovery path from ``u_bist_port.datapath_run`` to the column engine's
 tag registers. Hold passed in every mode and corner, at +0.042 ns.
+
+A second whole run on the same database with ``--record`` gave the same
+verdict for every other check and wrote the 17 main figures to
+``runs/signoff.csv``, which later runs are held to.
 
 The same logic checks on the clock-tree database of the current netlist
 (``signoff run signoff/fncc.toml --only equiv,rtl,structure,crossings -D
