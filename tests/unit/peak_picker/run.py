@@ -2,13 +2,13 @@
 import argparse
 import os
 import random
-import subprocess
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-ROOT = os.path.normpath(os.path.join(HERE, "..", "..", ".."))
-sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.path.insert(0, os.path.dirname(HERE))
+import runner  # noqa: E402
 
+sys.path.insert(0, os.path.join(runner.ROOT, "model"))
 from fncc_model.picker import (SIDE, pack_region_record, pack_tile_record, pick_tile,  # noqa: E402
                                region_update)
 
@@ -193,8 +193,9 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--random", type=int, default=40)
     parser.add_argument("--corrupt", action="store_true", help="flip one expected bit")
-    parser.add_argument("--work", default=os.path.join(ROOT, "build", "peak_picker", "unit"))
+    parser.add_argument("--work", default=os.path.join(runner.ROOT, "build", "unit", "peak_picker"))
     arguments = parser.parse_args()
+    runner.require()
 
     rng = random.Random(arguments.seed)
     cases = corner_cases(rng) + random_cases(rng, arguments.random)
@@ -203,16 +204,19 @@ def main():
         text = expected[len(expected) // 2]
         expected[len(expected) // 2] = text[:-1] + "%x" % (int(text[-1], 16) ^ 1)
 
-    work = arguments.work
+    work = os.path.abspath(arguments.work)
     os.makedirs(work, exist_ok=True)
     with open(os.path.join(work, "stimulus.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    subprocess.run(["iverilog", "-g2005", "-o", "bench.vvp",
-                    os.path.join(ROOT, "rtl", "peak_picker.v"),
-                    os.path.join(HERE, "tb_peak_picker.v")], cwd=work, check=True)
+    binary = os.path.join(work, "bench.vvp")
+    if not runner.compile_bench(runner.sources("peak_picker") + [os.path.join(HERE, "tb_peak_picker.v")], binary):
+        print("FAIL compile")
+        return 1
     if os.path.exists(os.path.join(work, "results.txt")):
         os.remove(os.path.join(work, "results.txt"))
-    subprocess.run(["vvp", "-n", "bench.vvp"], cwd=work, check=True, stdout=subprocess.DEVNULL)
+    if runner.simulate(binary, work).returncode != 0:
+        print("FAIL simulation")
+        return 1
 
     with open(os.path.join(work, "results.txt")) as handle:
         seen = [line.strip() for line in handle if line.strip()]

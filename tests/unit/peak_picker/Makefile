@@ -1,0 +1,4 @@
+all:
+	python3 run.py
+
+.PHONY: all
