@@ -21,10 +21,10 @@ synth_digest := $(call digest,$(RTL) flow/synth.tcl flow/config.tcl,FFT_WIDTH=$(
 floorplan_digest := $(call digest,flow/floorplan.tcl,$(synth_digest))
 scan_digest := $(call digest,flow/scan.tcl,$(floorplan_digest))
 pdn_digest := $(call digest,flow/pdn.tcl,$(scan_digest))
-place_digest := $(call digest,flow/place.tcl flow/scan_chains.tcl $(SDC),$(pdn_digest))
+place_digest := $(call digest,flow/place.tcl flow/scan_chains.tcl flow/wire.tcl $(SDC),$(pdn_digest))
 detail_digest := $(call digest,flow/detail.tcl,$(place_digest))
-timing_digest := $(call digest,flow/report.tcl $(SDC),$(place_digest))
-timing_detail_digest := $(call digest,flow/report.tcl $(SDC),$(detail_digest))
+timing_digest := $(call digest,flow/report.tcl flow/wire.tcl $(SDC),$(place_digest))
+timing_detail_digest := $(call digest,flow/report.tcl flow/wire.tcl $(SDC),$(detail_digest))
 
 # a stamp without its output does not count
 $(if $(wildcard $(OUT)/synth.v),,$(shell rm -f $(STAMPS)/synth.*))
@@ -115,7 +115,7 @@ SIGNOFF_JOBS ?= 6
 ci: ci-function ci-layout
 
 ci-function:
-	signoff run signoff/fncc.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+	signoff run signoff/fncc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
 
 ci-layout: ci-flow
 	signoff run $(EARLY_CONFIG) --early $(OUT)/detail.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci-early

@@ -40,7 +40,11 @@ foreach inst [$block getInsts] {
 
 # register tree
 # IHP cells allow a fanout of 8, clock buffers included, so leaves are
-# clustered by 8 and the trunk is buffered every 100 um.
+# clustered by 8 and the trunk is buffered every 100 um. Clock pins may see
+# 150 ps at the typical corner, which is about 0.22 ns at the slow corner
+# that the tree is built at.
+set clock_slew_ns 0.22
+set_max_transition $clock_slew_ns -clock_path [all_clocks]
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100 -repair_clock_nets
@@ -143,6 +147,7 @@ global_connect
 set ::clock_tree_built 1
 read_sdc constraints/fncc_func.sdc
 set_max_transition $max_slew_ns [current_design]
+set_max_transition $clock_slew_ns -clock_path [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 report_srams tree

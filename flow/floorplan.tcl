@@ -105,7 +105,31 @@ lassign [size_of [sram en]] en_width en_height
 set en_x [expr {($half_width - $en_width) / 2}]
 put [sram en] $en_x 0 MX
 
-cut_rows -halo_width_x 2 -halo_width_y 2
+# The row below the notch's south edge would have its VDD rail on that edge,
+# and the rail is drawn only where the L goes on above it. East of the notch's
+# west edge that row is shortened away, so that no cell there loses its rail.
+set notch_x [expr {round($half_width * $dbu)}]
+set notch_y [expr {round($half_height * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] != $notch_y || [$box xMax] <= $notch_x} {
+        continue
+    }
+    lassign [$row getOrigin] row_x row_y
+    set row_name [$row getName]
+    set row_site [$row getSite]
+    set row_orient [$row getOrient]
+    set row_spacing [$row getSpacing]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $row_name $row_site $row_x $row_y $row_orient HORIZONTAL \
+        [expr {($notch_x - $row_x) / $row_spacing}] $row_spacing
+    puts "row $row_name ends at the notch's west edge"
+}
+
+# The SRAMs' wells reach 0.23 um past their outline. Rows start 4 um from an
+# SRAM above and below: at 2 um, the first row above each transpose SRAM in
+# its mirrored orientation broke the well spacing rule (NW.b1).
+cut_rows -halo_width_x 2 -halo_width_y 4
 
 # keep-outs
 # Logic is kept out of the gaps between SRAM ends by soft blockages, so that

@@ -34,8 +34,7 @@ proc leave_notch {} {
     puts "moved out of the notch: $moved"
 }
 
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal5
+source flow/wire.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
@@ -55,6 +54,56 @@ repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 unset_case_analysis [get_ports {test_mode scan_en bist_en}]
 set_dont_use sg13g2_buf_1
+
+# port buffers
+# Every switching port meets a buffer first, so that the block's pins see one
+# known load and drive, and the wires on either side are repaired apart. The
+# scan outputs exist only after stitching, so this follows it. Inputs that
+# buffer_ports passes over get one by insert_buffer. The clock ports are left
+# to the tree.
+# test_mode reaches the clock gates' test enables, which are kept untouched
+# against the placer's repairs, so the flag is lifted while ports are buffered.
+set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+unset_dont_touch $clock_gates
+buffer_ports -inputs -buffer_cell sg13g2_buf_2
+buffer_ports -outputs -buffer_cell sg13g2_buf_4
+proc unbuffered_ports {} {
+    global block
+    set found {}
+    foreach term [$block getBTerms] {
+        set net [$term getNet]
+        if {[$term getSigType] in {POWER GROUND CLOCK} || [$term getName] in {clk_core clk_ctrl}
+            || $net eq "NULL"} {
+            continue
+        }
+        # an unread input, or an output held by a tie cell, never switches
+        set iterms [$net getITerms]
+        set masters [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}]
+        if {[llength $iterms] == 0 || $masters in {sg13g2_tielo sg13g2_tiehi}} {
+            continue
+        }
+        if {[llength $iterms] != 1 || ![string match sg13g2_buf_* [lindex $masters 0]]} {
+            lappend found $term
+        }
+    }
+    return $found
+}
+foreach term [unbuffered_ports] {
+    if {[$term getIoType] ne "INPUT"} {
+        continue
+    }
+    set box [[lindex [$term getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [[$term getNet] getName]] \
+        -location [list $x $y] -buffer_name "port_buf_[$term getName]"
+}
+set left [unbuffered_ports]
+if {[llength $left]} {
+    error "[llength $left] ports without a buffer: [lmap term [lrange $left 0 9] {$term getName}]"
+}
+set_dont_touch $clock_gates
+puts "port buffers: every switching port has one"
 estimate_parasitics -placement
 set_max_transition $max_slew_ns [current_design]
 repair_design -cap_margin $max_cap_margin

@@ -3,8 +3,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal5
+source flow/wire.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
@@ -67,8 +66,7 @@ proc report_modes {stage odb parasitics} {
             {foreach lib $slow_libs { read_liberty -corner slow $lib }} \
             {foreach lib $fast_libs { read_liberty -corner fast $lib }} \
             [list read_db $odb] \
-            {set_wire_rc -signal -layer Metal3} \
-            {set_wire_rc -clock -layer Metal5} \
+            {source flow/wire.tcl} \
             {*}$parasitics \
             {set ::clock_tree_built 1} \
             [list read_sdc constraints/fncc_$mode.sdc] \

@@ -9,8 +9,7 @@ foreach lib $slow_libs {
     read_liberty $lib
 }
 read_sdc constraints/fncc_$mode.sdc
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal5
+source flow/wire.tcl
 estimate_parasitics -placement
 
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks

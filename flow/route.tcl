@@ -1,6 +1,6 @@
 source flow/config.tcl
 set out $::env(FLOW_OUT)
-set_thread_count 6
+set_thread_count 12
 
 define_corners slow fast
 foreach lib $slow_libs {
