@@ -12,7 +12,7 @@ export FLOW_OUT := $(OUT)
 export FFT_WIDTH
 export TMPDIR := /tmp
 
-.PHONY: synth floorplan scan pdn place detail timing timing-detail check-floorplan ci-flow early image clean-flow
+.PHONY: synth floorplan scan pdn place detail timing timing-detail check-floorplan ci-flow early image image-final clean-flow
 
 # A stage runs again when the content of its inputs changes. Each stamp is named
 # by a digest of its own scripts and the digest of the stage before it.
@@ -99,6 +99,10 @@ early: detail
 
 image: detail
 	STAGE=detail IMAGE=$(OUT)/reports/detail.png QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
+	  $(OPENROAD) flow/image.tcl
+
+image-final: finish
+	STAGE=final IMAGE=$(OUT)/reports/final.png QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
 	  $(OPENROAD) flow/image.tcl
 
 clean-flow:

@@ -335,3 +335,14 @@ cells go. Hold buffers must stay under 8% of cell area after the ECO. The
 ECO is a script on the signed-off base database with its own sign-off
 configuration, which includes the same locked limits and adds its own
 targets.
+
+RTL freeze
+----------
+
+The RTL in ``rtl/`` is frozen at commit 791fc6b, the last commit that
+changed it. The first full pass through routing and sign-off called for no
+RTL change: the test read-back and the datapath reset, which missed timing
+in that pass, meet it once the flow estimates wires at their extracted
+capacitance. Every later RTL change needs a reason from a report, a review
+or a failing test, given in its commit message, and continuous integration
+runs the coverage check as well as the bench and mutants.

@@ -21,6 +21,12 @@ clock_tree                      cts       +0.117   0.0      +0.060   not run  no
 first_route                     route     not run  not run  not run  0        0        not run
 second_route                    final     -2.370   -323.4   +0.005   0        0        967,311
 first_signoff                   signoff   -2.276   -138.0   +0.042   0        2        967,310
+wire_estimate                   check     not run  not run  not run  not run  not run  not run
+third_route, place              place     +0.080   0.0      not run  not run  not run  956,811
+third_route, route              route     -0.531   -5.118   -0.066   0        0        1,015,264
+route_repair                    eco       -0.148   -1.351   -0.044   0        0        1,023,261
+close_route                     close     +0.074   0.0      +0.037   0        0        1,024,735
+second_signoff                  signoff   +0.296   0.0      +0.054   0        0        1,024,700
 =============================== ========= ======== ======== ======== ======== ======== ===========
 
 The placement_buffer_chains runs used the first complete RTL (65,212
@@ -36,3 +42,10 @@ parasitics extracted with the kit's rules.
 first_signoff's figures are sign-off's own, with parasitics extracted afresh,
 and its DRC count is the markers of the kit's KLayout deck without the extra
 rules.
+
+From third_route on, the flow estimates wires at the extracted capacitance
+(run wire_estimate), and every run comes from ``make`` on a committed
+script. The eco and close rows are the two repair rounds on extracted
+parasitics, each followed by a new route, and their figures are the flow's
+own extraction after that route. second_signoff's DRC count is the kit's
+deck without the extra rules.

@@ -33,8 +33,7 @@ foreach net [$block getNets] {
         break
     }
 }
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal5
+source flow/wire.tcl
 if {$routed} {
     # Extraction with the kit's nominal rules, scaled 12% up and down for the
     # two corners as the route stage does.

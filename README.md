@@ -9,7 +9,7 @@ sub-pixel fit and the four best matches of every search region. It is one
 flat block in IHP SG13G2 at 120 MHz, in an L-shaped outline whose northeast
 quarter is left to the camera pre-processor.
 
-![routed fncc](runs/second_route.png)
+![routed fncc](runs/close_route.png)
 
 The specification is in [doc/](doc/): the plan with its floorplan, clocks
 and schedule (specification.rst), the ports, registers and records
@@ -19,69 +19,79 @@ word-length analysis (arithmetic.rst), the testbench and its test plan
 
 ## Status
 
-Figures below come from commit 791fc6b, whose RTL, bench and flow through
-placement are unchanged since, and from the runs recorded in [runs/](runs/).
-The routed database of runs second_route and first_signoff was built from
-an uncommitted RTL state between commits 4d00c13 and 0befe9a, one revision
-before the spectrum multiplier's area rework. The block is not signed off.
+The RTL is frozen at commit 791fc6b (see the specification's RTL freeze
+section). Figures below come from the flow and sign-off runs of commit
+fb15b0f (the routed database built by `make finish` from that commit,
+runs third_route, route_repair and close_route) and the whole sign-off run
+second_signoff on it. The block is not signed off.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at the slow corner | 120 MHz, setup slack >= 0 | -2.276 ns after routing (sign-off, func and mbist), +0.102 ns after detailed placement | runs first_signoff, notch_legalization |
-| Hold in every mode and corner | >= 0 with 40 ps uncertainty, 60 ps in the flow | +0.042 ns after routing (sign-off) | run first_signoff |
+| Core clock at the slow corner | 120 MHz, setup slack >= 0 | +0.296 ns (sign-off, worst of every mode and corner) | run second_signoff |
+| Hold in every mode and corner | >= 0 with 40 ps uncertainty, 60 ps in the flow | +0.054 ns (sign-off) | run second_signoff |
+| Recovery and removal | >= 0 | met in every mode and corner | run second_signoff |
 | Tile interval | <= 4,400 cycles | 3,267 cycles | bench workload |
 | Peak latency | <= 6,000 cycles | 2,892 cycles | bench workload |
 | Template switch | counted in the search time | 6,089 cycles | bench workload |
 | 512x512 search | < 38 ms | 27.9 ms | from the three figures above |
-| Cells | about 32,000 (limit 64,000) | 44,697 at FFT_WIDTH 16 | run word_length |
-| Utilization of the L | 52% | 52.0% after placement | `scripts/check_floorplan.tcl` |
-| Max transition | 1.5 ns (1.0 ns after the ECO) | 811 pins above 1.5 ns after routing, worst 3.42 ns | run first_signoff |
-| Hold buffers | < 8% of cell area after the ECO | 0.56% (before the ECO) | `scripts/hold_share.tcl` on the routed database |
-| Static IR drop | 3% per rail | not computed: VDD is cut in one row beside the notch | run first_signoff |
-| DRC and LVS | clean | 2 NW.b1 markers; LVS open on the same VDD cut | run first_signoff |
-| Line and branch coverage | 90% | 95.8% and 95.8% | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff mutants, default draw |
-| Power on the workload | reported | 77.7 mW at the typical corner | run first_signoff |
+| Cells | about 32,000 (limit 64,000) | 44,697 at FFT_WIDTH 16, buffers and ties aside | sign-off size check, run second_signoff |
+| Utilization of the L | 52% | 53.6% after detailed placement | `scripts/check_floorplan.tcl`, run third_route |
+| Max transition | 1.5 ns, and each SRAM pin's own limit (1.0 ns after the ECO) | 50 pins over at the slow corner, worst an SRAM test-bus input at 2.18 ns against its 0.595 ns | run second_signoff |
+| Max capacitance | Liberty limits | 3 pins over at the slow corner, worst 312 fF against 300 fF and an SRAM read data pin at 73 fF against 64 fF | run second_signoff |
+| Clock pin slew | 150 ps at the typical corner | 210 ps at 4 of 7,170 clock pins | run second_signoff |
+| Hold buffers | < 8% of cell area after the ECO | 1.55% (before the ECO) | `scripts/hold_share.tcl` on the routed database |
+| Static IR drop | 3% per rail | 0.106% on VDD, 0.084% on VSS | run second_signoff |
+| DRC and LVS | clean | clean (kit deck without its extra rules); LVS clean | run second_signoff |
+| Line and branch coverage | 90% | 95.8% and 95.8% | sign-off coverage, run second_signoff |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants, default draw, run second_signoff |
+| Power on the workload | reported | 78.9 mW at the typical corner | run second_signoff |
 
 Closed: the specification, interface and arithmetic chapters, the reference
-model and word-length analysis, the RTL of every unit, the testbench (eleven
-runs, all passing, with mutants and coverage passing), the constraints of
-the three modes, the flow through detailed placement with setup met at the
-slow corner in every mode, the floorplan check and the early sign-off, and
-a first pass through clock tree, routing and GDS with clean global and
-detailed routing (no overflow, no router or antenna markers).
+model and word-length analysis, the RTL of every unit (frozen), the
+testbench (eleven runs, all passing, with mutants and coverage passing),
+the constraints of the three modes, and the flow from synthesis to GDS
+through `make`, with scan chains, port buffers, clock tree, two repair
+rounds on extracted parasitics and routing with no overflow, no router
+markers and no antenna violations. On that database sign-off passes
+equivalence, RTL-to-layout, structure, crossings, gate-level simulation,
+setup, hold, recovery and removal in every mode and corner, the power grid
+and IR drop, LVS, DRC, routing, antennas, placement, macros and power. The
+scan shift, four-state reset, hold-share and clock-tree scripts pass on it
+(runs/own_checks.rst).
 
-Open: the block is not signed off. After routing, sign-off reads setup at
--2.28 ns in functional and memory test modes, recovery at -1.11 ns on the
-datapath reset, and 811 pins over the 1.5 ns slew limit, because every
-repair before routing estimated wires at about half their extracted
-capacitance (run second_route). A VDD rail is cut in the row under the
-notch's south edge, so the grid, LVS and IR drop checks fail, and the kit's
-deck marks two NW.b1 places. The routed database came from the back-end
-scripts run by hand on an older RTL state, so equivalence against the
-current RTL fails on it while the clock-tree database of the current
-netlist passes. The next pass estimates wires with the extracted figure
-from placement on, repairs again on extracted parasitics after routing,
-mends the notch row, buffers the ports and routes the current netlist
-through make. The flight-stepping ECO follows a signed-off base. The cell
-count is 40% above the planned 32,000, because the word-length analysis
-needs 16-bit words and the multipliers map larger than the plan assumed.
-Every sign-off miss stands in signoff/pending with its figure (run
-first_signoff), and surviving mutants are listed in doc/verification.rst.
+Open: the block is not signed off. Slew and capacitance fail at the pins in
+signoff/pending: the worst are the SRAM test-bus inputs, because the second
+repair round after routing buffered new nets that OpenROAD timed with no
+wire (run close_route). Four register clock pins see 210 ps at the
+typical corner against 150 ps, where the tree hangs them on a 1.2 mm upper
+branch. The record of main figures (runs/signoff.csv) is written again from
+this run. The next pass repairs slew after routing on the placement
+estimate, which matches extraction, and keeps the extracted parasitics for
+setup and hold only. The flight-stepping ECO follows a signed-off base. The
+cell count is 40% above the planned 32,000, because the word-length
+analysis needs 16-bit words and the multipliers map larger than the plan
+assumed. The clock tree spreads register latency over 0.84 ns at the slow
+corner, which the timing absorbs but which costs setup on some paths.
+Surviving mutants are listed in doc/verification.rst. The detailed-route,
+antenna and extraction steps are written out three times (route.tcl,
+eco.tcl, close.tcl); they go into one sourced script when the repair after
+routing is reworked, since any edit reruns those stages.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls: the sign-off
-command's lock, design, bench and mutant checks, and the flow through
+command's lock, design, bench, coverage and mutant checks, and the flow through
 synthesis, floorplan, power grid, scan replacement, global and detailed
 placement, with the floorplan check and the early sign-off of the placed
-database. It takes about 22 minutes on 15 cores.
+database. It took 24 minutes on 15 cores on a clean clone of commit
+fb15b0f, beside a flow run.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the continuous-integration checks above |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `detail` | the flow through detailed placement, each stage into build/flow/ |
-| `make cts`, `route`, `finish`, `views` | clock tree, routing, GDS and hand-off views |
+| `make cts`, `route`, `eco`, `close`, `finish`, `views` | clock tree, routing, two repair rounds on extracted parasitics, GDS and hand-off views |
+| `make image-final` | the layout picture of the routed database |
 | `make model` | the bench's cases from the reference model |
 | `make signoff` | the flow to GDS, the whole sign-off and the project's own checks |
 | `signoff run signoff/fncc.toml` | the whole sign-off on the routed database in build/flow/ |
