@@ -61,6 +61,14 @@ the SRAM test buses:
 that the repair makes has no extracted parasitics, and OpenROAD times it
 with no wire at all (``EST-0027``), so the repair built fanout trees over
 the SRAM test buses as if their wires were free. Slew repair after routing
-has to see the new nets' wires. The next pass does it on the placement
-estimate, whose wires run 0.186 fF/um as extracted ones do, and keeps
-the extracted parasitics for setup and hold only.
+has to see the new nets' wires.
+
+A probe on the routed database, with the placement estimate of
+``flow/wire.tcl`` in place of the SPEF, read the same 2.18 ns at
+``A_BIST_ADDR[5]`` of ``u_ms1`` and 82 slew and capacitance misses at the
+flow's limits, so that estimate sees these nets as extraction does. The net
+is driven by ``fanout13422``, an ``sg13g2_buf_1`` through 220 fF:
+placement keeps ``sg13g2_buf_1`` out of repairs, but the clock tree and
+repair stages did not. The next pass repairs slew after routing on the
+placement estimate, keeps the extracted parasitics for setup and hold only,
+and bars ``sg13g2_buf_1`` in every repair.

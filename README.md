@@ -66,8 +66,9 @@ wire (run close_route). Four register clock pins see 210 ps at the
 typical corner against 150 ps, where the tree hangs them on a 1.2 mm upper
 branch. The record of main figures (runs/signoff.csv) is written again from
 this run. The next pass repairs slew after routing on the placement
-estimate, which matches extraction, and keeps the extracted parasitics for
-setup and hold only. The flight-stepping ECO follows a signed-off base. The
+estimate, which matches extraction, keeps the extracted parasitics for
+setup and hold only, and bars `sg13g2_buf_1` in every repair, as placement
+already does (the worst net is driven by one). The flight-stepping ECO follows a signed-off base. The
 cell count is 40% above the planned 32,000, because the word-length
 analysis needs 16-bit words and the multipliers map larger than the plan
 assumed. The clock tree spreads register latency over 0.84 ns at the slow
