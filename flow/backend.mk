@@ -2,8 +2,8 @@ CORNERS := slow typ fast
 
 cts_digest := $(call digest,flow/cts.tcl flow/repair_setup.tcl flow/wire.tcl,$(detail_digest))
 route_digest := $(call digest,flow/route.tcl flow/droute.tcl flow/repair_setup.tcl flow/wire.tcl,$(cts_digest))
-eco_digest := $(call digest,flow/eco.tcl flow/repair_routed.tcl flow/droute.tcl flow/repair_setup.tcl flow/wire.tcl,$(route_digest))
-finish_digest := $(call digest,flow/finish.tcl,$(eco_digest))
+eco_digest := $(call digest,flow/eco.tcl flow/repair_routed.tcl flow/eco_lib.tcl flow/droute.tcl flow/repair_setup.tcl flow/wire.tcl,$(route_digest))
+finish_digest := $(call digest,flow/finish.tcl flow/eco_lib.tcl,$(eco_digest))
 views_digest := $(call digest,flow/views.tcl,$(finish_digest))
 
 $(foreach stage,cts route eco,$(if $(wildcard $(OUT)/$(stage).odb),,$(shell rm -f $(STAMPS)/$(stage).*)))

@@ -18,16 +18,22 @@ set_dont_use [concat $dont_use sg13g2_buf_1]
 
 # flight constraints on the base extraction
 # The port budgets follow the mean clock arrival, so the SDC is read again
-# once the SPEF is in. No placement estimate is made, because one under the
-# SPEF stops repair_design with EST-0104.
-read_spef -corner slow $base/eco_slow.spef
-read_spef -corner fast $base/eco_fast.spef
+# once the SPEF is in.
+proc read_extracted {} {
+    global base
+    read_spef -corner slow $base/eco_slow.spef
+    read_spef -corner fast $base/eco_fast.spef
+}
+read_extracted
 read_sdc constraints/flight/fncc_func.sdc
 set_propagated_clock [all_clocks]
 report_slack "flight before"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# clock tree stays as built
+# Clock tree stays as built
+# The clock gates stay free, because the test_mode net reaches their SCE pins
+# and repair_design stops (RSZ-3006) on a net with a load that it may not
+# touch. The nets they drive are held.
 set held {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
@@ -41,7 +47,7 @@ foreach net [$block getNets] {
         if {[$inst isDoNotTouch] || [$master isBlock]} {
             continue
         }
-        if {[$iterm isOutputSignal] || ![$master isSequential]} {
+        if {![$master isSequential]} {
             $inst setDoNotTouch 1
             lappend held $inst
         }
@@ -49,23 +55,7 @@ foreach net [$block getNets] {
 }
 puts "flight: [llength $held] clock nets and cells held"
 
-proc pin_places {} {
-    global block
-    set places [dict create]
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
-                [$inst getOrient] [[$iterm getMTerm] getName]]
-        }
-        dict set places [$net getName] [lsort $pins]
-    }
-    return $places
-}
+source flow/eco_lib.tcl
 
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 remove_fillers
@@ -76,58 +66,34 @@ foreach inst [$block getInsts] {
 set start_pins [pin_places]
 global_route -start_incremental
 
-# Slew and capacitance
+# Slew and capacitance on the extraction
 # The mode pins are constant in every mode, so their nets are repaired with
-# the case analysis lifted, as in the base stages. New nets have no parasitics
-# (EST-0027) and are timed as if they had no wire. With a slew margin of 20%
-# new buffers on the SRAM test buses still came out 15 ps over 0.6 ns.
+# the case analysis lifted, as in the base stages.
 unset_case_analysis [get_ports {scan_en test_mode bist_en}]
-repair_design -cap_margin $max_cap_margin -slew_margin 30
+repair_design -cap_margin $max_cap_margin -slew_margin 20
 read_sdc constraints/flight/fncc_func.sdc
-repair_design -cap_margin $max_cap_margin -slew_margin 30
+repair_design -cap_margin $max_cap_margin -slew_margin 20
 
-# Nets left over their limit
-# repair_design finds these by the extracted parasitics but sizes its fix by
-# the wire estimate, which puts a long two-pin net (an SRAM output, or a gate
-# 265 um from its flop) under the limit, so it leaves them. Each net that the
-# repair left as it was gets an sg13g2_buf_4 beside its driver. A net that
-# the repair changed still carries its old extraction, so its report is void.
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
-set violations [sta::redirect_string_end]
-set repaired_pins [pin_places]
-set leftover {}
-foreach line [split $violations \n] {
-    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
-        continue
-    }
-    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-    if {$net eq ""} {
-        continue
-    }
-    set db_net [sta::sta_to_db_net $net]
-    set net_name [$db_net getName]
-    if {$net_name in $leftover || [$db_net isDoNotTouch] || ![dict exists $start_pins $net_name]
-            || [dict get $start_pins $net_name] ne [dict get $repaired_pins $net_name]} {
-        continue
-    }
-    lappend leftover $net_name
+# Slew and capacitance on the placement estimate
+# Nets that repair creates have no extracted values (EST-0027), and the
+# repair saw them with no wire. A buf_2 that it put on an SRAM test-bus bit
+# came out at 0.66 ns against 0.6 ns after the route. Every net is estimated
+# for this step and the extraction is read again after it, as the base eco
+# stage does. repair_design never runs on an extraction read over an
+# estimate, which stops it with EST-0104.
+proc repair_estimated {} {
+    global max_cap_margin
+    estimate_parasitics -placement
+    unset_case_analysis [get_ports {scan_en test_mode bist_en}]
+    repair_design -cap_margin $max_cap_margin -slew_margin 10
+    uplevel #0 {read_sdc constraints/flight/fncc_func.sdc}
+    repair_design -cap_margin $max_cap_margin -slew_margin 10
 }
-foreach net_name $leftover {
-    set net [get_nets $net_name]
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1} {
-        continue
-    }
-    set box [[sta::sta_to_db_pin $driver] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list $x $y] \
-        -buffer_name flight_slew_ -net_name flight_slew_net_
-    puts "flight: $net_name buffered at [get_full_name $driver]"
-}
+repair_estimated
+read_extracted
 
 # Setup and hold by mode
+# New nets keep their placement estimate under the extraction.
 # Hold is repaired to 0.1 ns over the flight uncertainty, to cover the nets
 # that are routed again and the difference between this extraction and
 # sign-off's. Base hold sits within 0.1 ns at about 40 endpoints.
@@ -138,6 +104,19 @@ foreach mode {func mbist} {
 }
 read_sdc constraints/flight/fncc_shift.sdc
 repair_timing -hold -hold_margin 0.1
+
+# the nets that timing repair added
+repair_estimated
+read_extracted
+
+# Nets left near their limit
+# A net that the repair left as it was, with slew within 10% or capacitance
+# within the repair's margin of its limit on the extraction, gets a buffer
+# beside its driver (flow/eco_lib.tcl says why repair_design leaves such nets).
+# The mode pins' case analysis is lifted, so that every net is seen.
+unset_case_analysis [get_ports {scan_en test_mode bist_en}]
+set near [nets_near_limit $start_pins 0.1 [expr {$max_cap_margin / 100.0}]]
+puts "flight: [buffer_at_driver $near flight_slew] nets buffered at their driver"
 read_sdc constraints/flight/fncc_func.sdc
 
 # Legalize
@@ -279,20 +258,7 @@ puts [format "flight: %d hold buffers, %.1f of %.1f um2, %.2f%% of cell area" $h
     $cell_area [expr {100.0 * $hold_area / $cell_area}]]
 
 # gds, streamed as in the finish stage
-set klayout_tech $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
-set layouts [list $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
-foreach master $sram_masters {
-    lappend layouts $kit/sg13g2_sram/gds/$master.gds
-}
-file delete -force $out/final.gds
-exec strm2gds --lefdef-no-implicit-lef --lefdef-map=$klayout_tech/sg13g2.map \
-    --lefdef-lefs=[join [concat [list $tech_lef $cell_lef] $sram_lefs] ,] \
-    --lefdef-lef-layouts=[join $layouts ,] --lefdef-macro-resolution-mode=2 \
-    $out/final.def $out/final.gds >@ stdout 2>@ stderr
-if {![file exists $out/final.gds] || [file size $out/final.gds] == 0} {
-    error "no GDS written"
-}
-puts [format "final.gds: %.1f MB" [expr {[file size $out/final.gds] / 1e6}]]
+stream_gds $out/final.def $out/final.gds
 
 # extracted timing by mode
 # Each mode is timed in a session of its own, because a later read_sdc keeps

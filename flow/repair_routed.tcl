@@ -22,23 +22,7 @@ proc read_extracted {} {
 read_extracted
 report_slack "$stage before"
 
-proc pin_places {} {
-    global block
-    set places [dict create]
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
-                [$inst getOrient] [[$iterm getMTerm] getName]]
-        }
-        dict set places [$net getName] [lsort $pins]
-    }
-    return $places
-}
+source flow/eco_lib.tcl
 
 remove_fillers
 set masters [dict create]
@@ -91,6 +75,17 @@ read_extracted
 # Slew is repaired once more on the extraction, under which the new nets
 # keep their estimate.
 repair_electrical 0
+
+# Nets that the repairs left near a limit
+# A net whose pins are as they were at the extraction, and whose slew is
+# within 10% or whose capacitance is within the repair's margin of its limit,
+# gets a buffer beside its driver (flow/eco_lib.tcl says why repair_design
+# leaves such nets). The mode pins' case analysis is lifted, so that every
+# net is seen.
+unset_case_analysis [get_ports {scan_en test_mode bist_en}]
+set_max_transition $max_slew_ns [current_design]
+set near [nets_near_limit $before 0.1 [expr {$max_cap_margin / 100.0}]]
+puts "$stage: [buffer_at_driver $near $stage] nets buffered at their driver"
 read_sdc constraints/fncc_func.sdc
 report_slack "$stage repaired"
 
