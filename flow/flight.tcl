@@ -68,11 +68,14 @@ global_route -start_incremental
 
 # Slew and capacitance on the extraction
 # The mode pins are constant in every mode, so their nets are repaired with
-# the case analysis lifted, as in the base stages.
+# the case analysis lifted, as in the base stages. The slew margin is the
+# base repair's 10%. At 20% the repair split the test-bus net of bit 4 of
+# A_BIST_BM (0.50 ns against 0.595 ns at the SRAMs on the base) with an
+# sg13g2_buf_2 for u_ms0 and u_ms1, whose routed branch then read 0.61 ns.
 unset_case_analysis [get_ports {scan_en test_mode bist_en}]
-repair_design -cap_margin $max_cap_margin -slew_margin 20
+repair_design -cap_margin $max_cap_margin -slew_margin 10
 read_sdc constraints/flight/fncc_func.sdc
-repair_design -cap_margin $max_cap_margin -slew_margin 20
+repair_design -cap_margin $max_cap_margin -slew_margin 10
 
 # Slew and capacitance on the placement estimate
 # Nets that repair creates have no extracted values (EST-0027), and the
