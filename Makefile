@@ -115,6 +115,8 @@ include flow/handoff.mk
 # continuous integration: the function checks and the flow through placement
 # run side by side, then the early sign-off on the legalized database
 SIGNOFF_JOBS ?= 6
+# --release for the release run, --record to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: ci ci-function ci-layout
 
@@ -136,7 +138,7 @@ model:
 .PHONY: signoff own-checks
 signoff: finish flight
 	status=0; \
-	signoff run signoff/fncc.toml -D out=$(OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/fncc.toml -D out=$(OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory flight-signoff || status=1; \
 	$(MAKE) --no-print-directory flight-own-checks || status=1; \

@@ -23,7 +23,7 @@ $(FLIGHT_STAMPS)/flight.$(flight_digest): | $(flight_base_stamp)
 	grep -h "^flight[: ]" $(FLIGHT_OUT)/logs/flight.log
 
 flight-signoff: flight
-	signoff run signoff/fncc_flight.toml -D out=$(FLIGHT_OUT) -D base=$(FLIGHT_BASE) -j $(SIGNOFF_JOBS) \
+	signoff run signoff/fncc_flight.toml -D out=$(FLIGHT_OUT) -D base=$(FLIGHT_BASE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/flight
 
 flight-own-checks: flight
