@@ -134,15 +134,13 @@ model:
 	python3 model/gen_cases.py
 
 # whole sign-off and the project's own checks on the base and the flight
-# database
-.PHONY: signoff own-checks
-signoff: finish flight
-	status=0; \
-	signoff run signoff/fncc.toml -D out=$(OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory flight-signoff || status=1; \
-	$(MAKE) --no-print-directory flight-own-checks || status=1; \
-	exit $$status
+# database; make -k -j2 signoff runs the two sign-offs side by side and goes
+# on past a failing one
+.PHONY: signoff base-signoff own-checks
+signoff: base-signoff own-checks flight-signoff flight-own-checks
+
+base-signoff: finish
+	signoff run signoff/fncc.toml -D out=$(OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 own-checks: finish
 	python3 scripts/scan_shift.py $(OUT)/final.odb

@@ -6,10 +6,9 @@ its nine SRAMs inside an L-shaped outline, takes one supply pair (VDD, VSS)
 on TopMetal1 straps, and has 473 signal pins on Metal3 and Metal4 along its
 west and south edges and the two edges of its notch, which is left to the
 camera pre-processor. The figures below come from the routed database that
-``make finish`` built from commit 55b1853 (runs fourth_route and
-incremental_repair) and from the whole sign-off run third_signoff on it.
-The block is not signed off. Coordinates are in um from the block's
-southwest corner.
+``make finish`` built from commit 9819e5f (run sixth_route) and from the
+whole sign-off run fifth_signoff on it, which gave SIGNOFF PASS.
+Coordinates are in um from the block's southwest corner.
 
 Outline and keep-outs
 ---------------------
@@ -34,7 +33,7 @@ width x height              2H x H      3,024.00 x 1,512.00 um
 notch, from (H, H/2)        H x H/2     1,512.00 x 756.00 um
 area of the L, of the box   1.5 H², 2H² 3.43 mm², 4.57 mm² (goal at most 4.62)
 utilization, detailed place             52.1%, 957,863 um² of cells (fourth_route)
-utilization, after route                53.9%, 1,019,513 um² of cells (third_signoff)
+utilization, after route                53.9%, 1,020,513 um² of cells (fifth_signoff)
 =========================== =========== =======================================
 
 Signals are routed on Metal2 to Metal5 and clocks on Metal3 to Metal5.
@@ -93,17 +92,19 @@ block's mean arrival.
 =================================== ============ ============ ============
 Sinks                               slow         typical      fast
 =================================== ============ ============ ============
-clk_core, 7,011 registers, mean     2.547        1.596        1.074
-clk_core, latest port register      3.075        1.907        1.272
-clk_ctrl, 159 registers, mean       0.702        0.440        0.290
+clk_core, 7,011 registers, mean     2.478        1.554        1.046
+clk_core, latest port register      2.865        1.785        1.191
+clk_ctrl, 159 registers, mean       0.711        0.448        0.297
 =================================== ============ ============ ============
 
-Latencies are in ns, from run third_signoff in functional mode. Sign-off
-reports 0.999 ns of clock skew. The ends of the register range and the nine
-SRAM clock pins, which lead on purpose, are not measured for this database.
-The tree has repeaters (36 ``sg13g2_buf_8``) on branches longer than 250 um
-(run fourth_route). From commit 6474119 the reach is 400 um and each SRAM
-branch is tapped beside its tap net's driver.
+Latencies are in ns, from run fifth_signoff in functional mode. Sign-off
+reports 0.660 ns of clock skew. The project's clock-tree check reads the
+``clk_core`` registers from 2.243 to 2.904 ns at the slow corner and 0.953
+to 1.223 ns at the fast corner, and the nine SRAM clock pins, which lead on
+purpose, from 1.828 to 2.659 ns and 0.756 to 1.091 ns. The tree has 18
+repeaters (``sg13g2_buf_8``, 400 um apart) on branches longer than 400 um,
+11 of them on the register tree and 7 on the SRAM branches, each of which
+is tapped beside its tap net's driver (run sixth_route).
 
 Both resets are active low and may be asserted asynchronously in any
 cycle. ``rst_core_n`` is released through the two-flop ``reset_sync``
@@ -176,14 +177,14 @@ Chains   Clock     Flops per chain
 ======== ========= ================
 
 The project's scan shift check shifted 100 bits through every chain of this
-database without error (run third_signoff). It covers shifting only. A full
+database without error (run fifth_signoff). It covers shifting only. A full
 load takes 1,169 cycles, 46.8 us at 25 MHz.
 
 The ``bist_*`` ports form a registered test bus on ``clk_core`` from the
 chip's memory test controller to the BIST ports of all nine SRAMs, whose
 BIST clock pins share the net of their functional clock pins. Each bus bit
 that reaches more than one SRAM bank has one ``sg13g2_buf_4`` per bank at
-the centroid of that bank's pins (227 buffers, run fourth_route). Memory
+the centroid of that bank's pins (227 buffers, run sixth_route). Memory
 test runs at 120 MHz within the bus budgets above, with the protocol given
 in the Memory test section of the Interface chapter.
 
@@ -202,11 +203,12 @@ crossing, and the SRAMs through Metal5 straps. Note that the strap ends
 overhang the outline by 0.22 um, and 19 VSS strap ends by 0.63 um. A short
 VSS shape at x 8.2 runs only from y -0.63 to 8.19.
 
-In run third_signoff the static IR drop was 0.097% (1.17 mV) on VDD and
-0.082% (0.99 mV) on VSS, against the specification's 3% per rail, with ideal
-supplies at the TopMetal1 pins, and the chip's own drop adds to it. It rests
-on the testbench's workload at the typical corner (1.20 V, 25 C), 78.5 mW,
-of which 23.7 mW is clock power, 8.4 mW the SRAMs and 0.017 mW leakage.
+In run fifth_signoff the static IR drop was 0.083% (0.994 mV) on VDD and
+0.083% (0.997 mV) on VSS, against the specification's 3% per rail, with
+ideal supplies at the TopMetal1 pins, and the chip's own drop adds to it.
+It rests on the testbench's workload at the typical corner (1.20 V, 25 C),
+78.4 mW, of which 23.6 mW is clock power, 8.4 mW the SRAMs and 0.017 mW
+leakage.
 
 Hand-off views
 --------------
