@@ -43,21 +43,21 @@ R8      high     Memory test or scan shift could be entered    Memory test aband
                  synchronizer cleared the whole domain.        switch, and the reset synchronizers are
                                                                bypassed in test mode.
 R9      medium   The locked limits had no slew limit, and the  ``max_slew_ns`` is locked at 1.5 and the     sign-off sdc and goals checks, run
-                 search-time formula used the first clock's    formula uses the core clock's period.        third_signoff
+                 search-time formula used the first clock's    formula uses the core clock's period.        fifth_signoff
                  period.
 R10     high     A 120 um transpose pin channel could not      The channel is about 200 um and takes clock  Runs fourth_route (no overflow) and
-                 hold its registers, clock buffers, hold       buffers and hold cells, and the transpose    third_signoff (hold buffers 1.23%)
+                 hold its registers, clock buffers, hold       buffers and hold cells, and the transpose    fifth_signoff (hold buffers 1.31%)
                  cells and mouth nets.                         read-back shares the functional read mux.
 R11     medium   The picker's running best was a one-cycle     The running best is updated at most every    Setup at the slow corner, run
-                 loop of about 9.1 ns at the slow corner.      other cycle from a 16-bit score key formed   third_signoff; picker unit bench
+                 loop of about 9.1 ns at the slow corner.      other cycle from a 16-bit score key formed   fifth_signoff; picker unit bench
                                                                over two pipeline stages.
 R12     medium   The unit estimates undercounted multipliers   The estimate is 35,700 cells at 16 bits and  Run first_synthesis
                  and registers.                                the word length is set from the first
                                                                synthesis.
 R13     medium   A template change broke the tile-interval     The interval is measured inside a region     ``test=workload`` figures and sign-off
-                 goal.                                         and the switch is its own figure.            goals, run third_signoff
+                 goal.                                         and the switch is its own figure.            goals, run fifth_signoff
 R14     medium   Metal5 straps over logic could not feed the   Metal1 rails join TopMetal1 straps, Metal5   Sign-off grid and IR drop checks, run
-                 Metal1 rails, and a uniform pitch could miss  straps run over the SRAMs only, with one in  third_signoff
+                 Metal1 rails, and a uniform pitch could miss  straps run over the SRAMs only, with one in  fifth_signoff
                  every VDD! pin of an SRAM.                    each supply band.
 S1      high     Template-valid stayed set after a region's    Template-valid is cleared when a region's    ``test=one_tile``
                  last tile, so the next region's first tile    last tile is accepted and at a template's

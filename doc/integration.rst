@@ -215,8 +215,9 @@ Hand-off views
 
 ``make handoff`` writes the views of the base database (``build/flow``) into
 ``build/handoff/base/views`` and ``make handoff-flight`` those of the flight
-database (``build/flight``) into ``build/handoff/flight/views``. Neither
-target has been run on this database.
+database (``build/flight``) into ``build/handoff/flight/views``. Both ran on
+the databases of runs sixth_route and second_flight, and the check below
+passed on both (run handoff).
 
 ============ ================================================ ===========================================
 View         Files                                            Content
@@ -252,44 +253,40 @@ Item                            Base                 Flight
 =============================== ==================== =====================
 hold uncertainty, both corners  40 ps                60 ps
 maximum transition, core nets   1.5 ns               1.0 ns
-instances moved                                      at most 3%
-hold buffers                    1.23% of cell area   under 8% of cell area
+instances moved, limit                               at most 3%
+instances moved, measured                            0 (201 added)
+hold buffers, limit             under 8%             under 8% of cell area
+hold buffers, measured          1.31% (817)          1.62% (1,010)
+setup slack, sign-off           +0.357 ns            +0.352 ns
+hold slack, sign-off            +0.042 ns            +0.077 ns
 =============================== ==================== =====================
 
-The base share is 766 hold buffers (hold share check, run third_signoff).
 The base flow repairs slew to 1.0 ns, and hold with 60 ps of margin at the
 clock tree and 0.10 ns after routing, to leave the ECO little to do. The
-flight database has not been built from this database.
+measured figures come from runs fifth_signoff and second_flight, and the
+hold buffers from the hold share check.
 
 Estimates and open items
 ------------------------
 
-In run third_signoff setup passes by 0.309 ns (func and mbist, slow corner)
-and hold by 0.110 ns (every mode, fast corner), and capacitance and clock pin
-slew (71 ps at the typical corner) pass. These figures rest on estimates:
+In run fifth_signoff setup passes by 0.357 ns (func and mbist, slow corner)
+and hold by 0.042 ns (func and mbist, fast corner); slew, capacitance and
+clock pin slew (83 ps at the typical corner) pass, and both databases give
+SIGNOFF PASS. These figures rest on estimates:
 
 - SRAM timing is that of the kit's Liberty models, and the fast corner pairs
   the SRAM models at -55 C with the cell models at -40 C.
 - The SPEF views are the flow's extraction with the kit's nominal rules,
-  scaled by 1.12 and 0.88 at the slow and fast corners. It read +0.031 ns
-  of setup slack after the last repair (run incremental_repair), against
-  sign-off's +0.309 ns.
+  scaled by 1.12 and 0.88 at the slow and fast corners. It read +0.045 ns
+  of setup slack after the repair round (run sixth_route), against
+  sign-off's +0.357 ns.
 - Power comes from one testbench run without cell delays, and IR drop is
   static only. DRC ran without the kit's extra rules, and no chip-level
   timing has been run against these budgets.
 
-Two items fail sign-off and stand in its pending list:
-
-=============================== ======== ======== ================================================
-Check, slow corner              Measured Limit    Cause
-=============================== ======== ======== ================================================
-slew, A_DIN[16] of u_en         0.607 ns 0.595 ns routed wire from en_din[16] longer than estimated
-port skew, 3 test bus registers 0.528 ns 0.5 ns   two clock repeaters on the transpose bank branch
-=============================== ======== ======== ================================================
-
-Commit 6474119 repairs slew once more on the extraction and lengthens the
-repeaters' reach, and its run (fifth_route) is not yet recorded. The
-sign-off record still holds the figures of run second_signoff, which the
-larger outline moved. The cell count (44,697) is 40% above the planned
-32,000, and surviving mutants are listed in the Mutants section of the
-Verification chapter.
+No item stands in the sign-off's pending list. The base keeps 42 ps of
+hold slack over its 40 ps uncertainty, less than the 60 ps of headroom
+that the plan set for the flight stepping, and the flight ECO adds the
+rest. The cell count (44,697) is 40% above the planned 32,000, and
+surviving mutants are listed in the Mutants section of the Verification
+chapter.

@@ -41,6 +41,14 @@ fourth_signoff                  signoff   +0.324   0.0      +0.042   0        0 
 handoff                         views     not run  not run  not run  not run  not run  not run
 flight_eco                      flight    +0.022   0.0      +0.048   0        0        1,022,226
 flight_signoff                  signoff   +0.307   0.0      +0.055   0        0        1,025,900
+sixth_route, cts                cts       +0.105   0.0      +0.060   not run  not run  1,009,407
+sixth_route, route              route     -0.596   -1.854   -0.051   0        0        1,012,575
+sixth_route, eco                eco       +0.045   0.0      +0.032   0        0        1,020,513
+fifth_signoff                   signoff   +0.357   0.0      +0.042   0        0        1,020,513
+second_flight, eco              flight    +0.058   0.0      +0.068   0        0        1,020,459
+second_flight, signoff          signoff   +0.352   0.0      +0.077   0        0        1,023,768
+release_1_0, base               signoff   +0.357   0.0      +0.042   0        0        1,020,513
+release_1_0, flight             signoff   +0.352   0.0      +0.077   0        0        1,023,768
 =============================== ========= ======== ======== ======== ======== ======== ===========
 
 The placement_buffer_chains runs used the first complete RTL (65,212
@@ -75,3 +83,14 @@ DRC count is the kit's deck without the extra rules.
 
 flight_eco's row is the flow's own extraction of the flight database with
 the flight constraints (hold uncertainty 60 ps).
+
+sixth_route is the base built by ``make`` from an empty build folder; its
+stages up to the route have fifth_route's inputs and figures, and its eco
+row is the flow's own extraction, with the cell area that sign-off read.
+second_flight's eco row is the flow's own extraction of the flight
+database with the flight constraints, and its area is the ECO's own count
+(without antenna cells); its signoff row is sign-off's, with sign-off's
+area.
+
+release_1_0 is the release run of both configurations on the databases of
+sixth_route and second_flight; its figures are sign-off's.

@@ -72,3 +72,44 @@ slew over limit, own count   0                        0
 
 The hold-buffer share counts the cells named ``hold*``, as the hold share
 check does.
+
+Flight sign-off
+---------------
+
+``make flight-signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=11`` ran the
+whole sign-off of signoff/fncc_flight.toml on the second try's database
+(28 minutes, beside the hand-off targets) and wrote the flight's figures
+to runs/signoff.csv for the first time. signoff/pending still held the
+flight's slew row of flight_signoff when it started.
+
+.. code-block:: text
+
+   SIGNOFF FAIL fncc_flight (not signed off): 29 passed; failed: electrical;
+   not applicable: rebuilt, levels, faults, record
+   fail pending/slew/*: nothing fails under the pending row
+        fncc_flight:electrical:slew/*: remove the row
+
+Every electrical item passed; the only failure was the row that no longer
+matched anything, which was then removed, leaving signoff/pending empty.
+
+========================== ========================== ==========================
+Item                       flight_signoff             This run
+========================== ========================== ==========================
+setup, worst               +0.307 ns                  +0.352 ns
+hold, worst (60 ps)        +0.055 ns                  +0.077 ns
+frozen                     pass: 341 added, 65        pass: 201 added, 0 resized,
+                           resized, 37 moved (0.06%)  0 moved (0%), 533 nets
+                                                      rerouted
+slew, slow corner          11 pins over, worst        pass, worst A_BIST_BM[13]
+                           0.675 ns (0.595)           of u_ms0 0.539 ns (0.595)
+capacitance, slow corner   pass                       pass, worst A_DOUT[26] of
+                                                      u_en 44.0 fF (64)
+clocks, port skew          pass, 0.387 ns             pass, 0.388 ns
+IR drop, worst rail        0.093%                     0.093% (1.11 mV, VDD)
+drc, lvs, grid, routing    pass                       pass
+goals                      pass                       pass, moved_pct 0 (at most 3)
+========================== ========================== ==========================
+
+The frozen check counts 201 cells added where the ECO's own count gives
+205; the difference was not traced (the ECO counts every instance that
+was not in the base database apart from filler cells).

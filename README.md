@@ -9,7 +9,7 @@ sub-pixel fit and the four best matches of every search region. It is one
 flat block in IHP SG13G2 at 120 MHz, in an L-shaped outline whose northeast
 quarter is left to the camera pre-processor.
 
-![routed fncc](runs/fifth_route.png)
+![routed fncc](runs/sixth_route.png)
 
 The specification is in [doc/](doc/): the plan with its floorplan, clocks
 and schedule (specification.rst), the ports, registers and records
@@ -20,81 +20,82 @@ integration needs (integration.rst).
 
 ## Status
 
-The RTL is frozen at commit 791fc6b (see the specification's RTL freeze
-section). The base figures below come from the routed database that `make
-finish` built from commit b9b8ceb (run fifth_route, which starts from the
-placement of fourth_route) and the whole sign-off run fourth_signoff on it.
-The block is not signed off: one SRAM output is 4.8 fF over its
-capacitance limit.
+Release 1.0 (tag v1.0). The RTL is frozen at commit 791fc6b (see the
+specification's RTL freeze section). Both steppings are signed off:
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock at the slow corner | 120 MHz, setup slack >= 0 | +0.324 ns (sign-off, worst of every mode and corner) | run fourth_signoff |
-| Hold in every mode and corner | >= 0 with 40 ps uncertainty | +0.042 ns (sign-off) | run fourth_signoff |
-| Recovery and removal | >= 0 | met in every mode and corner | run fourth_signoff |
-| Tile interval | <= 4,400 cycles | 3,267 cycles | bench workload, run fourth_signoff |
-| Peak latency | <= 6,000 cycles | 2,892 cycles | bench workload, run fourth_signoff |
-| Template switch | counted in the search time | 6,089 cycles | bench workload, run fourth_signoff |
-| 512x512 search | < 38 ms | 27.9 ms | from the three figures above |
-| Cells | about 32,000 (limit 64,000) | 44,697 at FFT_WIDTH 16, buffers and ties aside | sign-off size check, run fourth_signoff |
-| Die area | goal at most 4.62 mm² | 4.57 mm² (3024 x 1512 um) | sign-off goals, run fourth_signoff |
-| Utilization of the L | 52% | 52.1% after detailed placement | `scripts/check_floorplan.tcl`, run fourth_route |
-| Max transition | 1.5 ns and each pin's Liberty limit (1.0 ns in the flow) | met | run fourth_signoff |
-| Max capacitance | Liberty limits | 1 pin over: `A_DOUT[3]` of `u_tr2` at 68.8 fF against 64 fF | run fourth_signoff |
-| Clock pin slew | 150 ps at the typical corner | 83 ps worst | run fourth_signoff |
-| Port register skew | 0.5 ns from the port registers' mean | 0.386 ns | run fourth_signoff |
-| Register clock skew | reported | 0.661 ns at the slow corner | `scripts/clock_tree.tcl`, run fourth_signoff |
-| Hold buffers | < 8% of cell area after the ECO | 1.31% (before the ECO) | `scripts/hold_share.tcl`, run fourth_signoff |
-| Static IR drop | 3% per rail | 0.083% worst rail | run fourth_signoff |
-| DRC and LVS | clean | clean (kit deck without its extra rules); LVS clean | run fourth_signoff |
-| Line and branch coverage | 90% | 95.8% and 95.8% | sign-off coverage, run fourth_signoff |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants, default draw, run fourth_signoff |
-| Power on the workload | reported | 78.4 mW at the typical corner | run fourth_signoff |
+- Base: `make` built the routed database from an empty build folder (run
+  sixth_route; stages to the route at commit 65160b6, the repair round and
+  GDS at commit 9819e5f, with the same inputs to every stage up to the
+  route). The whole sign-off on it gave SIGNOFF PASS with its figures
+  recorded (run fifth_signoff) and again with `--release` (run release_1_0,
+  at commit 30da8e0).
+- Flight: the flight ECO on that database (`make flight`, commit 05c36e2,
+  run second_flight) signed off with `--record` except for a pending row
+  that no longer matched anything, and then gave SIGNOFF PASS with
+  `--release` (run release_1_0).
+
+The release run (`make -k -j2 signoff SIGNOFF_FLAGS=--release`, 34
+minutes) read the same figures as the recorded runs below and passed every
+own script on both databases. From an empty build folder the base, the
+flight ECO and both sign-offs take about three and a half hours on 15
+cores (run release_1_0).
+
+| Target | Specification | Base | Flight | Source |
+|---|---|---|---|---|
+| Core clock at the slow corner | 120 MHz, setup slack >= 0 | +0.357 ns | +0.352 ns | runs fifth_signoff, second_flight |
+| Hold in every mode and corner | >= 0 with 40 ps (base) or 60 ps (flight) uncertainty | +0.042 ns | +0.077 ns | runs fifth_signoff, second_flight |
+| Recovery and removal | >= 0 | met | met | runs fifth_signoff, second_flight |
+| Tile interval | <= 4,400 cycles | 3,267 cycles | the same netlist logic | bench workload, run fifth_signoff |
+| Peak latency | <= 6,000 cycles | 2,892 cycles | the same | bench workload, run fifth_signoff |
+| Template switch | counted in the search time | 6,089 cycles | the same | bench workload, run fifth_signoff |
+| 512x512 search | < 38 ms | 27.9 ms | the same | from the three figures above |
+| Cells | about 32,000 (limit 64,000) | 44,697 at FFT_WIDTH 16, buffers and ties aside | the same | sign-off size check, run fifth_signoff |
+| Die area | goal at most 4.62 mm² | 4.57 mm² (3024 x 1512 um) | the same outline (frozen) | sign-off goals, runs fifth_signoff, second_flight |
+| Utilization of the L | 52% | 52.1% after detailed placement | - | `scripts/check_floorplan.tcl`, run fourth_route (the same placement in sixth_route) |
+| Max transition | 1.5 ns (base), 1.0 ns (flight), and each pin's Liberty limit | met, worst 0.549 ns against 0.595 ns (A_ADDR[8] of u_ms0) | met, worst 0.539 ns against 0.595 ns (A_BIST_BM[13] of u_ms0) | runs fifth_signoff, second_flight |
+| Max capacitance | Liberty limits | met, worst 55.9 fF against 64 fF | met, worst 44.0 fF against 64 fF | runs fifth_signoff, second_flight |
+| Clock pin slew | 150 ps at the typical corner | 83 ps | 83 ps | runs fifth_signoff, second_flight |
+| Port register skew | 0.5 ns from the port registers' mean | 0.386 ns | 0.388 ns | runs fifth_signoff, second_flight |
+| Register clock skew | reported | 0.660 ns at the slow corner | 0.660 ns | runs fifth_signoff, second_flight |
+| Instances moved by the ECO | at most 3% | - | 0 (201 added, 0 resized) | sign-off frozen check, run second_flight |
+| Hold buffers | < 8% of cell area | 1.31% | 1.62% | `scripts/hold_share.tcl`, runs fifth_signoff, second_flight |
+| Static IR drop | 3% per rail | 0.083% worst rail | 0.093% worst rail | runs fifth_signoff, second_flight |
+| DRC and LVS | clean | clean (kit deck without its extra rules); LVS clean | the same | runs fifth_signoff, second_flight |
+| Line and branch coverage | 90% | 95.8% and 95.8% | the same | sign-off coverage, run fifth_signoff |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | the same draw | sign-off mutants, default draw, run fifth_signoff |
+| Power on the workload | reported | 78.4 mW at the typical corner | 78.4 mW | runs fifth_signoff, second_flight |
 
 Closed: the specification, interface and arithmetic chapters, the reference
 model and word-length analysis, the RTL of every unit (frozen), the
 testbench (eleven runs, all passing, with mutants and coverage passing),
-the constraints of the three modes, and the flow from synthesis to GDS
-through `make`, with scan chains, port buffers, a planned buffer per SRAM
-bank on the test buses, a clock tree with repeaters on long branches and
-SRAM branches tapped beside their tap's driver, one incremental repair
-round on extracted parasitics and routing with no overflow, no router
-markers and no antenna violations. On that database sign-off passes
-equivalence, RTL-to-layout, structure, crossings, gate-level simulation,
-setup, hold, recovery and removal in every mode and corner, slew, clock-pin
-slew, port register skew, the power grid and IR drop, LVS, DRC, routing,
-antennas, placement, macros, power and the outline goal. The scan shift,
-four-state reset, hold-share and clock-tree scripts pass on it (run
-fourth_signoff). Utilization of the L is 52.1% at detailed placement, and
-the floorplan check holds it to one point and checks every pin's edge,
-order and layer against flow/pin_order.txt. Register latency spread fell
-from 1.06 to 0.69 ns after routing (run fifth_route).
+the constraints of the three modes and of the flight stepping, and the flow
+from synthesis to GDS through `make`, with scan chains, port buffers, a
+planned buffer per SRAM bank on the test buses, a clock tree with repeaters
+on long branches and SRAM branches tapped beside their tap's driver, one
+incremental repair round on extracted parasitics that also buffers every
+net left near its slew or capacitance limit at its driver, and routing with
+no overflow, no router markers and no antenna violations. The flight ECO
+(`make flight`) adds 201 cells, resizes and moves none, and keeps ports,
+pins, outline, clock tree, logic and the TopMetal1 grid unchanged; the own
+grid comparison finds Metal5 unchanged too. The own scripts (scan shift,
+four-state reset, hold share, clock tree, and for the flight the grid
+comparison) pass on both databases. The hand-off views of both databases
+are built by `make handoff` and `make handoff-flight` and pass their check
+(run handoff). signoff/pending has no rows left and is removed.
 
-Open: the block is not signed off. signoff/pending holds one item: the
-SRAM output `A_DOUT[3]` of `u_tr2` drives 68.8 fF against its 64 fF
-limit, which the repair round left unbuffered (cause not traced further).
-runs/signoff.csv still holds the figures of second_signoff, since the
-larger outline moved them, so sign-off's record check fails until the
-block signs off and the file is recorded again. The second repair round
-after routing stopped with RSZ-0074 and was dropped (run fifth_route), so
-hold keeps 42 ps over the base uncertainty rather than the 60 ps the plan
-asked for the flight stepping. The hand-off views of the base database
-are built by `make handoff` and pass their check (run handoff).
-
-The flight stepping (`make flight`, signoff/fncc_flight.toml) is an ECO on
-this base database with hold uncertainty of 60 ps and max transition of
-1.0 ns, and it is not signed off either (runs flight_eco and
-flight_signoff, commit 0596653). Sign-off passes 29 checks on it: setup
-+0.307 ns, hold +0.055 ns, frozen (341 cells added, 65 resized, 37 moved,
-0.06% against the goal of 3%), clocks, capacitance, DRC, LVS, grid and IR
-drop, and the own scripts pass (hold buffers 1.62% of cell area, the grid
-on Metal5 and TopMetal1 unchanged). Eleven SRAM test-bus inputs miss slew,
-worst 0.675 ns against 0.595 ns, and stand in signoff/pending; the flight
-configuration has no row in runs/signoff.csv yet. The flight hand-off views
-and release 1.0 are not done. The cell count
-is 40% above the planned 32,000, because the word-length analysis needs
-16-bit words and the multipliers map larger than the plan assumed.
-Surviving mutants are listed in doc/verification.rst.
+Open: nothing stands between either database and SIGNOFF PASS. What rests
+on estimates is listed in the integration chapter: the kit's SRAM models,
+extraction with nominal rules scaled by 1.12 and 0.88, a workload run
+without cell delays for power and static IR drop only, DRC without the
+kit's extra rules (left out at this size), and no chip-level timing
+against the port budgets. Hold keeps 42 ps over the base uncertainty
+rather than the 60 ps that the plan asked as flight headroom, because the
+second repair round after routing stopped with RSZ-0074 and was dropped
+(run fifth_route); the flight ECO made up the difference with 121 hold
+buffers. The cell count is 40% above the planned 32,000, because the
+word-length analysis needs 16-bit words and the multipliers map larger
+than the plan assumed. Surviving mutants are listed in
+doc/verification.rst.
 
 ## Building and testing
 
@@ -114,7 +115,7 @@ c5df932 with an empty HOME.
 | `make handoff`, `make handoff-flight` | hand-off views of the base and flight databases, into build/handoff/ |
 | `make image-final` | the layout picture of the routed database |
 | `make model` | the bench's cases from the reference model |
-| `make signoff` | both databases to GDS, the whole sign-off of each and the project's own checks on each |
+| `make -k -j2 signoff` | both databases to GDS, the whole sign-off of each (side by side) and the project's own checks on each; `SIGNOFF_FLAGS=--release` for the release run, `--record` to renew runs/signoff.csv |
 | `signoff run signoff/fncc.toml` | the whole sign-off on the routed database in build/flow/ |
 
 A stage runs again when the content of its inputs changes. The tools
