@@ -104,7 +104,7 @@ command's lock, design, bench, coverage and mutant checks, and the flow through
 synthesis, floorplan, power grid, scan replacement, global and detailed
 placement, with the floorplan check and the early sign-off of the placed
 database. It took 15 minutes on 15 cores on a clean clone of commit
-c5df932 with an empty HOME.
+78848b0 with an empty HOME.
 
 | Command | What it does |
 |---|---|
