@@ -94,8 +94,10 @@ second repair round after routing stopped with RSZ-0074 and was dropped
 (run fifth_route); the flight ECO made up the difference with 121 hold
 buffers. The cell count is 40% above the planned 32,000, because the
 word-length analysis needs 16-bit words and the multipliers map larger
-than the plan assumed. Surviving mutants are listed in
-doc/verification.rst.
+than the plan assumed. The own checks of both databases write under
+build/owncheck by the same file name, so `make signoff` with more than two
+jobs could let them overwrite each other's files (run release_1_0).
+Surviving mutants are listed in doc/verification.rst.
 
 ## Building and testing
 
