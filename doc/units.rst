@@ -348,7 +348,10 @@ Memory test port
 
 ``bist_port`` registers the test bus of the interface chapter on entry and
 drives a sub-bus to the four units that hold macros. The sub-bus has no
-further register before the macros' BIST pins.
+further register before the macros' BIST pins. The address, data and bit
+mask registers load only while the port is out of its functional state,
+because the macros ignore them while A_BIST_EN is low, so they hold their
+last value in functional use.
 
 ============== ===== ==========================================================
 Signal         Width Meaning

@@ -133,10 +133,14 @@ module bist_port (
         end
     end
 
+    // The macros read these only while A_BIST_EN is high, which is inside
+    // the test states, so they load only from the mode's entry to its exit.
     always @(posedge clk) begin
-        mbist_addr <= bist_addr;
-        mbist_din  <= bist_din;
-        mbist_bm   <= bist_bm;
+        if (bist_active) begin
+            mbist_addr <= bist_addr;
+            mbist_din  <= bist_din;
+            mbist_bm   <= bist_bm;
+        end
     end
 
     // read-back, aligned with the store read registers
