@@ -17,7 +17,7 @@ export TMPDIR := /tmp
 # A stage runs again when the content of its inputs changes. Each stamp is named
 # by a digest of its own scripts and the digest of the stage before it.
 digest = $(firstword $(shell { cat $(1) /dev/null; echo '$(2)'; } | sha256sum))
-synth_digest := $(call digest,$(RTL) flow/synth.tcl flow/config.tcl,FFT_WIDTH=$(FFT_WIDTH) $(RTL))
+synth_digest := $(call digest,$(RTL) flow/synth.tcl flow/clock_gates.py flow/config.tcl,FFT_WIDTH=$(FFT_WIDTH) $(RTL))
 floorplan_digest := $(call digest,flow/floorplan.tcl,$(synth_digest))
 scan_digest := $(call digest,flow/scan.tcl,$(floorplan_digest))
 pdn_digest := $(call digest,flow/pdn.tcl,$(scan_digest))

@@ -12,11 +12,6 @@ foreach lib $fast_libs {
 read_db $out/detail.odb
 source flow/repair_setup.tcl
 
-# The clock gates come with dont_touch from placement. The tree builder must
-# move their clock pins and repair must buffer their enables, and the cell
-# has no other size, so the flag is dropped for good.
-unset_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
-
 # mode pins
 # scan_en, test_mode and bist_en are constant in every mode, so no mode
 # repairs their nets. They are buffered with the case analysis lifted.
@@ -42,11 +37,14 @@ foreach inst [$block getInsts] {
 # IHP cells allow a fanout of 8, clock buffers included, so leaves are
 # clustered by 8 and the trunk is buffered every 100 um. Clock pins may see
 # 150 ps at the typical corner, which is about 0.22 ns at the slow corner
-# that the tree is built at.
+# that the tree is built at. A leaf drives eight clock pins within 60 um, for
+# which buf_4 is enough. The builder's own choice, buf_8, spent 13 mW of the
+# workload's 78 mW in the leaf buffers of release 1.0.
 set clock_slew_ns 0.22
 set_max_transition $clock_slew_ns -clock_path [all_clocks]
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -sink_clustering_buffer sg13g2_buf_4 \
     -distance_between_buffers 100 -repair_clock_nets
 
 # long branches
@@ -198,6 +196,21 @@ foreach sram $srams {
         set tap [$input getNet]
     }
 
+    # a tap behind a register bank's clock gate would stop the SRAM's clock
+    # whenever that bank holds
+    set upstream $tap
+    while {[set driver [$upstream getFirstOutput]] ne "NULL"} {
+        set cell [$driver getInst]
+        if {[[$cell getMaster] getName] eq "sg13g2_slgcp_1"} {
+            error "$name: the clock branch taps [$tap getName], behind the clock gate [$cell getName]"
+        }
+        set input [$cell findITerm A]
+        if {$input eq "NULL"} {
+            set input [$cell findITerm CLK]
+        }
+        set upstream [$input getNet]
+    }
+
     set buffer_name "clkbuf_sram_[string map {. _} $name]"
     set buffer [odb::dbInst_create $block $clock_buffer $buffer_name]
     set branch [odb::dbNet_create $block "${buffer_name}_net"]
@@ -230,6 +243,7 @@ detailed_placement
 estimate_parasitics -placement
 report_srams tree
 report_latency tree
+report_gates tree
 report_slack "tree func"
 
 # repair
@@ -256,6 +270,7 @@ set_max_transition $max_slew_ns [current_design]
 estimate_parasitics -placement
 report_srams repaired
 report_latency repaired
+report_gates repaired
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 

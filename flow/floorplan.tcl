@@ -35,6 +35,14 @@ foreach inst [$block getInsts] {
 set row_pair [expr {2 * 3.78}]
 set height [expr {sqrt(($cell_area * $placement_growth + $macro_area) / ($utilization * 1.5))}]
 set height [expr {ceil($height / $row_pair) * $row_pair}]
+
+# The chip floorplan holds the outline of release 1.0. A smaller netlist keeps
+# it and runs at a lower utilization, and a larger one is an error.
+set released_height 1512.0
+if {$height > $released_height} {
+    error [format "the cells need a height of %.2f um, more than the released %.2f um" $height $released_height]
+}
+set height $released_height
 set width [expr {2 * $height}]
 set half_height [expr {$height / 2}]
 set half_width [expr {$width / 2}]

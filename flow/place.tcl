@@ -37,11 +37,38 @@ proc leave_notch {} {
 source flow/wire.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
-set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 # global placement
 global_placement -density $place_density -timing_driven -skip_io
 leave_notch
+
+# clock gates beside their banks
+# The placer pulls a gate toward its enable logic as much as toward the
+# registers it clocks. Each gate is moved to the middle of its registers, so
+# that its subtree stays short.
+set gates_moved 0
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set x 0.0
+    set y 0.0
+    set registers 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] rx ry
+            set x [expr {$x + $rx}]
+            set y [expr {$y + $ry}]
+            incr registers
+        }
+    }
+    if {$registers == 0} {
+        error "clock gate [$gate getName] drives no register"
+    }
+    $gate setLocation [expr {round($x / $registers)}] [expr {round($y / $registers)}]
+    incr gates_moved
+}
+puts "clock gates placed at their banks: $gates_moved"
 
 source flow/scan_chains.tcl
 
@@ -61,10 +88,6 @@ set_dont_use sg13g2_buf_1
 # scan outputs exist only after stitching, so this follows it. Inputs that
 # buffer_ports passes over get one by insert_buffer. The clock ports are left
 # to the tree.
-# test_mode reaches the clock gates' test enables, which are kept untouched
-# against the placer's repairs, so the flag is lifted while ports are buffered.
-set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
-unset_dont_touch $clock_gates
 buffer_ports -inputs -buffer_cell sg13g2_buf_2
 buffer_ports -outputs -buffer_cell sg13g2_buf_4
 proc unbuffered_ports {} {
@@ -102,7 +125,6 @@ set left [unbuffered_ports]
 if {[llength $left]} {
     error "[llength $left] ports without a buffer: [lmap term [lrange $left 0 9] {$term getName}]"
 }
-set_dont_touch $clock_gates
 puts "port buffers: every switching port has one"
 
 # sram test buses

@@ -29,6 +29,24 @@ proc report_latency {stage} {
     }
 }
 
+# a gate's enable must settle before the clock reaches the gate, which is
+# earlier than the clock at its registers
+proc report_gates {stage} {
+    set worst ""
+    set count 0
+    foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+        set slack [get_property [get_pins -of_objects $gate -filter "lib_pin_name == GATE"] slack_max]
+        set clock [get_property [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] arrival_max_rise]
+        if {$worst eq "" || $slack < [lindex $worst 1]} {
+            set worst [list [get_full_name $gate] $slack $clock]
+        }
+        incr count
+    }
+    lassign $worst name slack clock
+    puts [format "%s clock gates: %d, worst enable setup slack %.3f ns at %s, clock at the gate %.3f ns" \
+        $stage $count $slack $name $clock]
+}
+
 proc report_srams {stage} {
     foreach sram [get_cells -hierarchical -filter "ref_name =~ RM_*"] {
         set name [get_full_name $sram]

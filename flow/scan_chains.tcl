@@ -47,6 +47,16 @@ proc feeds_one_flop {inst} {
     return [expr {[[[$load getInst] getMaster] getName] in $scan_masters && [[$load getMTerm] getName] eq "D"}]
 }
 
+# a flop that samples the other domain, such as a holding register's
+# capture, ends no chain either
+proc takes_other_clock {inst port} {
+    set driver [[[$inst findITerm D] getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "Q"} {
+        return 0
+    }
+    return [expr {[clock_port [[[$driver getInst] findITerm CLK] getNet]] ne $port}]
+}
+
 set strip [expr {60 * [$block getDbUnitsPerMicron]}]
 set domains [dict create]
 foreach inst [$block getInsts] {
@@ -72,7 +82,8 @@ foreach {port first count} {clk_core 0 6 clk_ctrl 6 2} {
         set to [expr {($chain + 1) * $total / $count - 1}]
         set members [lmap entry [lrange $ordered $from $to] {lindex $entry 2}]
         set last [expr {[llength $members] - 1}]
-        for {set index $last} {$index > 0 && [feeds_one_flop [lindex $members $index]]} {incr index -1} {}
+        for {set index $last} {$index > 0 && ([feeds_one_flop [lindex $members $index]]
+            || [takes_other_clock [lindex $members $index] $port])} {incr index -1} {}
         set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
         lappend chains [expr {$first + $chain}] $members
     }

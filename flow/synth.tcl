@@ -16,6 +16,20 @@ opt -purge
 splitnets
 yosys rename -wire t:*DFF*
 
+# clock gating by register bank
+# Each bank of eight or more enable flip-flops on clk_core or clk_ctrl gets a
+# clock gate that takes the bank's own enable in place of its recirculating
+# mux. The gate's test enable is test_mode, so that shift and capture clock
+# every flip-flop. The FFT engines' registers already sit behind their own.
+read_verilog -overwrite rtl/clock_gate.v
+clockgate -pos clock_gate enable:clk:gated_clk -min_net_size 8
+write_json $out/synth/gated.json
+exec python3 flow/clock_gates.py $out/synth/gated.json $out/synth/clock_gates.ys $out/reports/clock_gates.txt
+script $out/synth/clock_gates.ys
+flatten
+opt_clean -purge
+hierarchy -top $top
+
 # flops and logic
 set liberty [lindex $slow_libs 0]
 set exclude {}
