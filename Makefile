@@ -143,7 +143,7 @@ base-signoff: finish
 	signoff run signoff/fncc.toml -D out=$(OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 own-checks: finish
-	python3 scripts/scan_shift.py $(OUT)/final.odb
-	python3 scripts/reset_xcheck.py $(OUT)/final.odb
+	OWNCHECK_OUT=build/owncheck/base python3 scripts/scan_shift.py $(OUT)/final.odb
+	OWNCHECK_OUT=build/owncheck/base python3 scripts/reset_xcheck.py $(OUT)/final.odb
 	CHECK_DB=$(OUT)/final.odb $(OPENROAD) scripts/hold_share.tcl
-	CHECK_DB=$(OUT)/final.odb $(OPENROAD) scripts/clock_tree.tcl
+	OWNCHECK_OUT=build/owncheck/base CHECK_DB=$(OUT)/final.odb $(OPENROAD) scripts/clock_tree.tcl

@@ -225,18 +225,38 @@ View         Files                                            Content
 GDS          ``fncc.gds``                                     the routed block as the flow streams it
 LEF abstract ``fncc.lef``                                     the L, pins, TopMetal1 straps, obstructions
 netlist      ``fncc.v``                                       routed, chains stitched
-Liberty      ``fncc_slow.lib fncc_typ.lib fncc_fast.lib``     timing models, one corner each
-SPEF         ``fncc_slow.spef fncc_typ.spef fncc_fast.spef``  the flow's extraction, one corner each
-SDC          ``fncc_func.sdc fncc_shift.sdc fncc_mbist.sdc``  one mode each, standing alone
+Liberty      ``fncc_CORNER.lib``                              functional timing model, one corner each
+SPEF         ``fncc_CORNER.spef``                             the flow's extraction, one corner each
+SDC          ``fncc_MODE_CORNER.sdc``                         one mode and corner each, standing alone
 ============ ================================================ ===========================================
 
-The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C.
-OpenROAD's ``write_sdc`` writes each SDC file on the typical parasitics,
-with the port budgets resolved to plain delays against the reference
-registers picked there, so the file sources nothing and names no path of
-the build machine. It keeps the driving cells, which the Liberty models
-leave out because the chip times its own drivers. ``flow/handoff_check.tcl``
-holds the views to the database and each SDC file to the project's timing.
+CORNER is ``slow``, ``typ`` or ``fast`` (slow_1p08V_125C, typ_1p20V_25C and
+fast_1p32V_m40C), and MODE is ``func``, ``shift`` or ``mbist``. OpenROAD's
+``write_sdc`` writes each SDC file on its corner's parasitics, with the port
+budgets resolved to plain delays against the reference registers picked at
+that corner, so the file sources nothing and names no path of the build
+machine. The register nearest the mean clock arrival is a different one at
+each corner, and a file written at one corner moves the port budgets at the
+others (by 12.5 ps on the paths into the ``res_data`` registers of the base
+at the slow corner), so every corner has its own file. The files keep the
+driving cells, which the Liberty models leave out because the chip times its
+own drivers.
+
+The Liberty models are written in functional mode only. Shift and memory
+test mode are timed in the chip with the netlist, the corner's SPEF and the
+mode's SDC file, flat inside the chip's own timing. Shift runs both clocks
+at 40 ns (25 MHz), and memory test runs the functional clocks with
+``bist_en`` high. Models of the two test modes are not written, because
+they would triple the model runs, and the netlist and SPEF time those modes
+without a model.
+
+``flow/handoff_check.tcl`` holds the views to the database. It also times
+every mode at every corner twice, once from the database with the
+project's constraints and once from ``fncc.v``, the corner's SPEF and the
+mode and corner's SDC file alone, each in an OpenROAD session that loads
+that corner only. Worst and total slack and the setup and hold times of
+every endpoint must agree to within 0.25 ps, which allows for the four
+decimals that the SDC files and reports keep.
 
 Flight stepping
 ---------------

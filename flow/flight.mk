@@ -27,8 +27,8 @@ flight-signoff: flight
 	  --out build/signoff/flight
 
 flight-own-checks: flight
-	python3 scripts/scan_shift.py $(FLIGHT_OUT)/final.odb
-	python3 scripts/reset_xcheck.py $(FLIGHT_OUT)/final.odb
+	OWNCHECK_OUT=build/owncheck/flight python3 scripts/scan_shift.py $(FLIGHT_OUT)/final.odb
+	OWNCHECK_OUT=build/owncheck/flight python3 scripts/reset_xcheck.py $(FLIGHT_OUT)/final.odb
 	CHECK_DB=$(FLIGHT_OUT)/final.odb $(OPENROAD) scripts/hold_share.tcl
-	CHECK_DB=$(FLIGHT_OUT)/final.odb $(OPENROAD) scripts/clock_tree.tcl
+	OWNCHECK_OUT=build/owncheck/flight CHECK_DB=$(FLIGHT_OUT)/final.odb $(OPENROAD) scripts/clock_tree.tcl
 	GRID_START=$(FLIGHT_BASE)/final.odb CHECK_DB=$(FLIGHT_OUT)/final.odb $(OPENROAD) scripts/grid_compare.tcl

@@ -15,8 +15,8 @@ handoff_inputs = flow/views.tcl flow/config.tcl $(handoff_db_$(1))/final.odb $(h
 	$(call handoff_sdc,$(1))
 handoff_env = FLOW_OUT=$(HANDOFF_OUT)/$(1) FLOW_DB=$(handoff_db_$(1)) FLOW_CONSTRAINTS=$(handoff_constraints_$(1))
 handoff_files = $(addprefix $(HANDOFF_OUT)/$(1)/views/,$(2))
-handoff_views = $(call handoff_files,$(1),fncc.gds fncc.lef fncc.v \
-	$(foreach corner,$(CORNERS),fncc_$(corner).lib fncc_$(corner).spef) $(foreach mode,$(MODES),fncc_$(mode).sdc))
+handoff_corner = fncc_$(1).lib fncc_$(1).spef $(foreach mode,$(MODES),fncc_$(mode)_$(1).sdc)
+handoff_views = $(call handoff_files,$(1),fncc.gds fncc.lef fncc.v $(foreach corner,$(CORNERS),$(call handoff_corner,$(corner))))
 
 # A step runs again when the content of its inputs changes or an output is
 # missing. The digest is taken when the step is reached, so that other
@@ -36,16 +36,16 @@ define handoff_rules
 .PHONY: handoff-$(1)-slow handoff-$(1)-typ handoff-$(1)-fast handoff-$(1)-gds handoff-$(1)-check
 
 handoff-$(1)-slow:
-	$$(call handoff_step,$(1),slow,$$(call handoff_inputs,$(1)),$$(call handoff_files,$(1),fncc_slow.lib fncc_slow.spef),\
+	$$(call handoff_step,$(1),slow,$$(call handoff_inputs,$(1)),$$(call handoff_files,$(1),$$(call handoff_corner,slow)),\
 	  $$(call handoff_env,$(1)) CORNER=slow $$(OPENROAD) flow/views.tcl)
 
 handoff-$(1)-typ: handoff-$(1)-slow
 	$$(call handoff_step,$(1),typ,$$(call handoff_inputs,$(1)),\
-	  $$(call handoff_files,$(1),fncc_typ.lib fncc_typ.spef fncc.v fncc.lef $$(foreach mode,$$(MODES),fncc_$$(mode).sdc)),\
+	  $$(call handoff_files,$(1),$$(call handoff_corner,typ) fncc.v fncc.lef),\
 	  $$(call handoff_env,$(1)) CORNER=typ $$(OPENROAD) flow/views.tcl)
 
 handoff-$(1)-fast: handoff-$(1)-typ
-	$$(call handoff_step,$(1),fast,$$(call handoff_inputs,$(1)),$$(call handoff_files,$(1),fncc_fast.lib fncc_fast.spef),\
+	$$(call handoff_step,$(1),fast,$$(call handoff_inputs,$(1)),$$(call handoff_files,$(1),$$(call handoff_corner,fast)),\
 	  $$(call handoff_env,$(1)) CORNER=fast $$(OPENROAD) flow/views.tcl)
 
 handoff-$(1)-gds:

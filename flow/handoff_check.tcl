@@ -42,7 +42,9 @@ foreach corner $corners {
     lappend names fncc_$corner.lib fncc_$corner.spef
 }
 foreach mode $modes {
-    lappend names fncc_$mode.sdc
+    foreach corner $corners {
+        lappend names fncc_${mode}_$corner.sdc
+    }
 }
 set problems {}
 foreach name $names {
@@ -95,45 +97,57 @@ verdict paths $problems
 
 # constraints without the helper
 set problems {}
-foreach mode $modes {
-    set text [contents $views/fncc_$mode.sdc]
+foreach name [lsearch -all -inline $names *.sdc] {
+    set text [contents $views/$name]
     if {[regexp -line {^\s*source\s} $text]} {
-        lappend problems "fncc_$mode.sdc sources another file"
+        lappend problems "$name sources another file"
     }
     foreach word {at_mean_arrival mean_clock_arrival clock_arrival clock_tree_built} {
         if {[string first $word $text] >= 0} {
-            lappend problems "fncc_$mode.sdc uses $word"
+            lappend problems "$name uses $word"
         }
     }
     foreach clock {clk_core clk_ctrl} {
         if {![regexp "create_clock -name $clock " $text]} {
-            lappend problems "fncc_$mode.sdc does not create $clock"
+            lappend problems "$name does not create $clock"
         }
     }
 }
 verdict sdc_text $problems
 
 # constraints timed alike
-# Each mode is timed twice on the typical parasitics, once from the
-# constraint set with the sign-off helper and once from the handed-off file,
-# each in a session of its own. Worst and total slack and the endpoints of
-# the worst paths must agree, and the handed-off file must read without a
-# warning. Tool messages are left out of the comparison, because the
-# constraint set's session warns of clocks with no common period (STA-1010)
-# where the other does not, with the same reports.
-set libs [string map {slow_1p08V_125C typ_1p20V_25C} $slow_libs]
-proc timing_report {sdc} {
-    global libs database views
+# Each mode is timed twice at each corner, once from the database and the
+# constraint set with the sign-off helper and once from the delivered
+# netlist, SPEF and SDC alone, as the chip times the block. Every session
+# loads one corner, because with several loaded the fast corner can get the
+# slow delays and hide hold misses. Worst and total slack and the times of
+# every endpoint must agree, and the handed-off files must read without a
+# warning. Endpoints are matched by name within each path group, because
+# those of equal slack are listed in another order from the netlist than
+# from the database. Tool messages are left out of the comparison, because
+# the constraint set's session warns of clocks with no common period
+# (STA-1010) where the other does not, with the same reports.
+set typ_libs [string map {slow_1p08V_125C typ_1p20V_25C} $slow_libs]
+proc timing_report {corner design sdc} {
+    global slow_libs typ_libs fast_libs tech_lef cell_lef sram_lefs database views
     set session [list {set_thread_count 4}]
-    foreach lib $libs {
+    foreach lib [set ${corner}_libs] {
         lappend session [list read_liberty $lib]
     }
-    lappend session [list read_db $database/final.odb] [list read_spef $views/fncc_typ.spef] \
+    if {$design eq "netlist"} {
+        foreach lef [list $tech_lef $cell_lef {*}$sram_lefs] {
+            lappend session [list read_lef $lef]
+        }
+        lappend session [list read_verilog $views/fncc.v] {link_design fncc}
+    } else {
+        lappend session [list read_db $database/final.odb]
+    }
+    lappend session [list read_spef $views/fncc_$corner.spef] \
         {set ::clock_tree_built 1} [list read_sdc $sdc] {puts "report begin"} \
         {report_worst_slack -max -digits 4} {report_worst_slack -min -digits 4} \
         {report_tns -max -digits 4} {report_tns -min -digits 4} \
-        {report_checks -path_delay max -group_path_count 50 -format end -digits 4} \
-        {report_checks -path_delay min -group_path_count 50 -format end -digits 4} \
+        {report_checks -path_delay max -group_path_count 1000000 -format end -digits 4} \
+        {report_checks -path_delay min -group_path_count 1000000 -format end -digits 4} \
         {puts "report end"}
     set handle [file tempfile script]
     puts $handle [join $session \n]
@@ -163,49 +177,91 @@ proc timing_report {sdc} {
     return [list $lines $messages]
 }
 
-set problems {}
-foreach mode $modes {
-    lassign [timing_report $constraints/fncc_$mode.sdc] reference reference_messages
-    lassign [timing_report $views/fncc_$mode.sdc] handed handed_messages
-    foreach message [lsearch -all -inline -not -glob $reference_messages {\[WARNING*}] {
-        lappend problems "$mode: constraints: $message"
-    }
-    foreach message $handed_messages {
-        lappend problems "$mode: hand-off: $message"
-    }
-    if {[llength $reference] == 0 || [llength $handed] == 0} {
-        continue
-    }
-    puts "$mode: [lindex $reference 0], [lindex $reference 1] (constraints)"
-    puts "$mode: [lindex $handed 0], [lindex $handed 1] (hand-off)"
-    if {$reference eq $handed} {
-        continue
-    }
-    set count 0
-    foreach line [lrange $reference 0 3] other [lrange $handed 0 3] {
-        if {$line ne $other} {
-            lappend problems "$mode: '$other' with the hand-off, '$line' with the constraints"
-            incr count
+# {group endpoint} -> required, actual and slack of every endpoint line
+proc endpoints {lines} {
+    set found [dict create]
+    set group ""
+    foreach line $lines {
+        set words [regexp -all -inline {\S+} $line]
+        if {[lindex $words 1] eq "group"} {
+            set group [join $words]
+        } elseif {[lindex $words end] in {(MET) (VIOLATED)} && [llength $words] >= 5} {
+            set times [lrange $words end-3 end-1]
+            if {![string is double -strict [lindex $times 0]] || ![string is double -strict [lindex $times 1]]
+                || ![string is double -strict [lindex $times 2]]} {
+                continue
+            }
+            dict lappend found [list $group [join [lrange $words 0 end-4]]] $times
         }
     }
-    set only_reference [lmap line [lrange $reference 4 end] {
-        if {$line in $handed} continue
-        string trim $line
-    }]
-    set only_handed [lmap line [lrange $handed 4 end] {
-        if {$line in $reference} continue
-        string trim $line
-    }]
-    if {[llength $only_reference] || [llength $only_handed]} {
-        lappend problems "$mode: [llength $only_handed] path lines differ, the first '[lindex $only_handed 0]'\
-            with the hand-off, '[lindex $only_reference 0]' with the constraints"
-        incr count
-    }
-    if {$count == 0} {
-        lappend problems "$mode: the reports differ in order"
-    }
+    return $found
 }
-verdict sdc_timing $problems
+
+# write_sdc and the reports keep four decimals, so rounding alone can move a
+# time by 0.1 ps
+proc same_times {a b} {
+    if {[llength $a] != [llength $b]} {
+        return 0
+    }
+    foreach x $a y $b {
+        if {abs($x - $y) > 0.00025} {
+            return 0
+        }
+    }
+    return 1
+}
+
+foreach corner $corners {
+    set problems {}
+    foreach mode $modes {
+        set label "$mode $corner"
+        lassign [timing_report $corner database $constraints/fncc_$mode.sdc] reference reference_messages
+        lassign [timing_report $corner netlist $views/fncc_${mode}_$corner.sdc] handed handed_messages
+        foreach message [lsearch -all -inline -not -glob $reference_messages {\[WARNING*}] {
+            lappend problems "$label: constraints: $message"
+        }
+        foreach message $handed_messages {
+            lappend problems "$label: hand-off: $message"
+        }
+        if {[llength $reference] == 0 || [llength $handed] == 0} {
+            continue
+        }
+        puts "$label: [lindex $reference 0], [lindex $reference 1] (constraints)"
+        puts "$label: [lindex $handed 0], [lindex $handed 1] (hand-off)"
+        foreach line [lrange $reference 0 3] other [lrange $handed 0 3] {
+            if {![regexp {^(.*) (-?[\d.]+)$} $line -> text value]
+                || ![regexp {^(.*) (-?[\d.]+)$} $other -> other_text other_value]
+                || $text ne $other_text || ![same_times $value $other_value]} {
+                lappend problems "$label: '$other' with the hand-off, '$line' with the constraints"
+            }
+        }
+        set reference_ends [endpoints [lrange $reference 4 end]]
+        set handed_ends [endpoints [lrange $handed 4 end]]
+        if {[dict size $reference_ends] == 0} {
+            lappend problems "$label: no endpoint in the report"
+        }
+        set differing {}
+        foreach key [lsort -unique [concat [dict keys $reference_ends] [dict keys $handed_ends]]] {
+            set times [expr {[dict exists $reference_ends $key] ? [lsort [dict get $reference_ends $key]] : "none"}]
+            set other [expr {[dict exists $handed_ends $key] ? [lsort [dict get $handed_ends $key]] : "none"}]
+            if {[llength $times] != [llength $other]} {
+                lappend differing "[lindex $key 1] in [lindex $key 0]: [join $other {, }] with the hand-off,\
+                    [join $times {, }] with the constraints"
+                continue
+            }
+            foreach a $times b $other {
+                if {![same_times $a $b]} {
+                    lappend differing "[lindex $key 1] in [lindex $key 0]: $b with the hand-off, $a with the constraints"
+                    break
+                }
+            }
+        }
+        if {[llength $differing]} {
+            lappend problems "$label: [llength $differing] endpoints differ, the first [lindex $differing 0]"
+        }
+    }
+    verdict "sdc_timing $corner" $problems
+}
 
 # abstract of the L
 set text [contents $views/fncc.lef]
@@ -406,7 +462,7 @@ foreach corner $corners {
     set text [contents $views/fncc_$corner.lib]
     switch $corner {
         slow {set kit_lib [lindex $slow_libs 0]}
-        typ {set kit_lib [lindex $libs 0]}
+        typ {set kit_lib [lindex $typ_libs 0]}
         fast {set kit_lib [lindex $fast_libs 0]}
     }
     regexp {_(\d+)p(\d+)V_} [file tail $kit_lib] -> volts fraction

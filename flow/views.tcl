@@ -62,34 +62,37 @@ read_sdc $constraints/fncc_func.sdc
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name fncc_$corner -cell_name fncc $views/fncc_$corner.lib
-if {$corner ne "typ"} {
-    exit
-}
-
-file copy -force $database/final.v $views/fncc.v
 
 # constraints, one session a mode
 # A later read_sdc keeps the exceptions of the earlier one, so each mode is
-# written from a session of its own on the typical parasitics. write_sdc
+# written from a session of its own on this corner's parasitics. write_sdc
 # resolves the sign-off helper's budgets to plain delays against the reference
 # registers that it picked, so the files read without it. They keep the
 # driving cells.
+# The helper picks the register nearest the mean arrival at the session's
+# corner, which is another register at each corner, so every corner gets its
+# own file.
 foreach mode {func shift mbist} {
     set session [list {set_thread_count 4}]
     foreach lib $libs {
         lappend session [list read_liberty $lib]
     }
-    lappend session [list read_db $database/final.odb] [list read_spef $views/fncc_typ.spef] \
+    lappend session [list read_db $database/final.odb] [list read_spef $views/fncc_$corner.spef] \
         {set ::clock_tree_built 1} [list read_sdc $constraints/fncc_$mode.sdc] \
         {report_worst_slack -max} {report_worst_slack -min} \
-        [list write_sdc -no_timestamp $views/fncc_$mode.sdc]
+        [list write_sdc -no_timestamp $views/fncc_${mode}_$corner.sdc]
     set handle [file tempfile script]
     puts $handle [join $session \n]
     close $handle
-    puts "constraints for $mode"
+    puts "constraints for $mode at $corner"
     exec openroad -no_init -exit $script >@ stdout 2>@ stderr
     file delete $script
 }
+if {$corner ne "typ"} {
+    exit
+}
+
+file copy -force $database/final.v $views/fncc.v
 
 # supply pins on TopMetal1
 # The grid leaves Metal1 rail ends and Metal5 strap ends on the die edge as

@@ -68,3 +68,125 @@ at the typical corner; the flight's hold slack is the larger because its
 hold repair worked to 60 ps of uncertainty plus 0.1 ns of margin, while
 its handed-off SDC keeps the flight's 60 ps. What is not checked is as
 above.
+
+Every corner
+------------
+
+The check compared each handed-off SDC with the project's constraints at
+the typical corner only. Timed at the slow and fast corners as well, the
+one file of each mode, written on the typical parasitics, no longer agreed
+with the constraints. The sign-off helper refers the port budgets to the
+register nearest the mean clock arrival at the corner of the session, and
+that register is a different one at each corner (base database):
+
+====== =================================== =================================
+Corner ``clk_core`` reference              ``clk_ctrl`` reference
+====== =================================== =================================
+slow   ``product_im[10]``                  ``reg_rdata[2]``
+typ    ``ts1_rdata[27]``                   ``u_control_regs.floor_value[1]``
+fast   ``u_row_fft.stage[0].line_im[236]`` ``u_control_regs.mask_min[3]``
+====== =================================== =================================
+
+With the typical file at the slow corner, 62 of the compared endpoint
+lines of func and mbist and 16 of shift moved, those of the ``res_data``
+registers by 12.5 ps. At the fast corner the worst setup slack of func read
+2.7957 ns against 2.7885 ns from the constraints, and that of mbist
+2.6185 ns against 2.6113 ns.
+
+``flow/views.tcl`` now writes one SDC file per mode and corner
+(``fncc_MODE_CORNER.sdc``), each from a session on its corner's SPEF. The
+typical files are the former ``fncc_MODE.sdc`` byte for byte, and the slow
+and fast files differ from them only in the reference pins.
+``flow/handoff_check.tcl`` times every mode at every corner, each time in a
+session that loads that corner alone. Its hand-off side reads ``fncc.v``,
+the corner's SPEF and the SDC file instead of the database, which is how
+the chip times the test modes, since their Liberty models are not written.
+It matches every endpoint of every path group by name (about 34,000 a
+session) and allows 0.25 ps for rounding.
+
+``make handoff`` and ``make handoff-flight`` ran side by side on the
+release 1.0 databases (runs sixth_route and second_flight) at commit
+2f66f89 with these scripts changed in the working tree. The stamps of every
+flow stage matched the digests of their scripts, so only hand-off steps
+ran. The three former SDC files of each database were deleted by hand
+first, because the targets do not remove files of earlier runs. The views
+took 12 minutes for each database. The check then compared the 50 worst
+paths of each group, passed on both in 11 minutes, and missed a dropped
+exception (below). Compared line by line over every endpoint, it failed
+the flight's shift mode at the typical corner on one endpoint whose
+arrival read 3.3088 ns against 3.3089 ns (``u_picker.list_tiles[1]``),
+which is rounding, so the tolerance was added. The same two targets then
+found the views up to date and ran only the check, in 15 minutes:
+
+.. code-block:: text
+
+   base
+   func slow: worst slack max 0.0446, worst slack min 0.0786 (hand-off)
+   shift slow: worst slack max 3.1839, worst slack min 0.0786 (hand-off)
+   mbist slow: worst slack max 0.0446, worst slack min 0.0786 (hand-off)
+   PASS sdc_timing slow
+   func typ: worst slack max 1.9175, worst slack min 0.0489 (hand-off)
+   shift typ: worst slack max 5.2752, worst slack min 0.0489 (hand-off)
+   mbist typ: worst slack max 1.9175, worst slack min 0.0489 (hand-off)
+   PASS sdc_timing typ
+   func fast: worst slack max 2.7885, worst slack min 0.0320 (hand-off)
+   shift fast: worst slack max 6.4591, worst slack min 0.0321 (hand-off)
+   mbist fast: worst slack max 2.6113, worst slack min 0.0320 (hand-off)
+   PASS sdc_timing fast
+   handoff_check: all checks passed
+
+   flight
+   func slow: worst slack max 0.0585, worst slack min 0.2331 (hand-off)
+   shift slow: worst slack max 3.1839, worst slack min 0.2332 (hand-off)
+   mbist slow: worst slack max 0.0585, worst slack min 0.2331 (hand-off)
+   PASS sdc_timing slow
+   func typ: worst slack max 1.9122, worst slack min 0.1275 (hand-off)
+   shift typ: worst slack max 5.2752, worst slack min 0.1274 (hand-off)
+   mbist typ: worst slack max 1.9122, worst slack min 0.1275 (hand-off)
+   PASS sdc_timing typ
+   func fast: worst slack max 2.7936, worst slack min 0.0679 (hand-off)
+   shift fast: worst slack max 6.4591, worst slack min 0.0679 (hand-off)
+   mbist fast: worst slack max 2.6171, worst slack min 0.0679 (hand-off)
+   PASS sdc_timing fast
+   handoff_check: all checks passed
+
+Each hand-off line equals its constraints line, which is left out here.
+The other checks (files, copies, paths, sdc_text, abstract, models,
+parasitics) passed with the figures of the release.
+
+The check was also run on a copy of the base views with two changes, the
+``clk_core`` period in ``fncc_func_slow.sdc`` set from 8.333 to 8.2 ns, and
+the ``set_max_delay`` from ``clk_core`` to the first flops of
+``u_cfg_ack_sync`` and ``u_status_req_sync`` dropped from
+``fncc_shift_fast.sdc``. The build's own views were not altered, so
+nothing had to be restored.
+
+=============================== ============================ ======== ======== ========
+Views                           Comparison                   slow     typ      fast
+=============================== ============================ ======== ======== ========
+release 1.0, typical SDC        50 worst paths               FAIL     PASS     FAIL
+one SDC per corner              50 worst paths               PASS     PASS     PASS
+both changes                    50 worst paths               FAIL     PASS     PASS
+one SDC per corner              every endpoint, 0.25 ps      PASS     PASS     PASS
+both changes                    every endpoint, 0.25 ps      FAIL     PASS     FAIL
+=============================== ============================ ======== ======== ========
+
+.. code-block:: text
+
+   func slow: worst slack max 0.0446, worst slack min 0.0786 (constraints)
+   func slow: worst slack max -0.0884, worst slack min 0.0786 (hand-off)
+   FAIL sdc_timing slow: 3 problems
+       func slow: 'worst slack max -0.0884' with the hand-off, 'worst slack max 0.0446' with the constraints
+       func slow: 'tns max -0.3129' with the hand-off, 'tns max 0.0000' with the constraints
+       func slow: 17090 endpoints differ, the first band_valid$_DFF_PN0_/RESET_B (sg13g2_sdfrbpq_1)
+         in max_delay/setup group asynchronous: 10.1491 9.3649 0.7842 with the hand-off, 10.2821 9.3649 0.9172 with the constraints
+   PASS sdc_timing typ
+   FAIL sdc_timing fast: 1 problems
+       shift fast: 4 endpoints differ, the first u_control_regs.u_cfg_ack_sync.first$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+         in max_delay/setup group clk_ctrl: 39.8859 1.2991 38.5868 with the hand-off, none with the constraints
+   handoff_check: 2 checks failed
+
+Not checked: the test modes have no Liberty models, and the Hand-off views
+section of the Integration chapter says how the chip times them. ``make
+views``, which writes the flow's own views into ``build/flow/views`` with
+the same script, was not run.

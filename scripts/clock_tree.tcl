@@ -35,12 +35,19 @@ foreach net [$block getNets] {
 }
 source flow/wire.tcl
 if {$routed} {
+    # by the database's folder, since the base and the flight are both final
+    if {[info exists ::env(OWNCHECK_OUT)] && $::env(OWNCHECK_OUT) ne ""} {
+        set folder $::env(OWNCHECK_OUT)
+    } else {
+        set folder build/owncheck/[file tail [file dirname [file normalize $database]]]
+    }
+    file mkdir $folder
+    set spef $folder/[file rootname [file tail $database]]
+
     # Extraction with the kit's nominal rules, scaled 12% up and down for the
     # two corners as the route stage does. Each adjust_rc scales the
     # extracted values, not the previous adjustment.
     set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-    set spef build/owncheck/[file rootname [file tail $database]]
-    file mkdir build/owncheck
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rules
     adjust_rc -cc_factor 1.12 -gndc_factor 1.12

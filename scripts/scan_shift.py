@@ -5,13 +5,25 @@ import subprocess
 import sys
 from pathlib import Path
 
-OUT = Path("build/owncheck")
 KIT = Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "ihp-sg13g2/libs.ref"
 CHAINS = 8
 WINDOW = 100
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbp")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
+
+
+def output_folder():
+    # The base and the flight database are both named final, so each input
+    # folder gets its own output folder to let their checks run side by side.
+    if os.environ.get("OWNCHECK_OUT"):
+        return Path(os.environ["OWNCHECK_OUT"])
+    if len(sys.argv) == 2:
+        return Path("build/owncheck") / Path(sys.argv[1]).absolute().parent.resolve().name
+    return Path("build/owncheck")
+
+
+OUT = output_folder()
 
 
 def netlist_from(path):
