@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second reading of the plan against the
-requirements added S1 to S4, and A1 is a later change of architecture. Each
-finding below held for the plan, and the plan now carries its fix. The last
+requirements added S1 to S4, and A1 is a later change of architecture. P1
+to P9 come from the review of the clock gating plan of release 1.1, which
+changes the clock structure. Each finding below held for the plan unless
+its fix column says why not, and the plan now carries its fix. The last
 column names the test or run that covers it. Bench runs are named by their
 plusargs (``test=NAME``) and are described in the Verification chapter.
 
@@ -80,4 +82,34 @@ A1      low      Exact cross-product compares of ``c**2/E``    Scores are ranked
                  took about 5,700 cells and missed the clock   key. Scores closer than 0.7% may tie or      record compare in every bench run
                  by 2.5 ns. A change of architecture, so it    swap, and the fit is a parabola through the
                  was reviewed like the plan.                   log scores.
+P1      high     Yosys ``clockgate`` ties a gate's test pin    Synthesis ties each inserted gate's test     Own scan shift check through every chain,
+                 low or leaves it open, so in shift a bank     enable to ``test_mode`` once the gates are   runs sixth_signoff and third_flight
+                 whose enable is low would not shift and its   named, and the specification says so.
+                 chain would break.
+P2      medium   An enable now settles before the clock        The specification budgets an enable path at  Clock tree stage report, run seventh_route;
+                 reaches the gate, which costs 0.24 to 0.48    7.67 - 1.05 * D - 0.2 ns, and the clock      sign-off setup at the slow corner, run
+                 ns against the multiplexer select, with the   tree stage reports the worst enable slack    sixth_signoff
+                 RTL frozen.                                   before routing.
+P3      medium   Registers behind a gate lag ungated ones by   The tree builder counts each gate's subtree  Own clock tree check on the clock tree
+                 the subtree's delay unless the tree is        when it balances the tree above it. Port     database and sign-off clock and skew
+                 balanced through the gates, which would cost  register skew is read on the clock tree      checks, runs seventh_route and
+                 port register skew and hold buffers.          database.                                    sixth_signoff
+P4      medium   An activity file from RTL cannot name the     None needed: sign-off takes its activity     Sign-off power figure, run sixth_signoff
+                 gated clock nets, so the power check would    from the workload run on the final netlist,
+                 count them at the full clock rate.            with every clock pin, gated ones included.
+P5      medium   Removing the multiplexers takes 0.7 point     The outline of release 1.0 is kept and       Floorplan check on the placed database,
+                 off utilization, or moves the outline if it   utilization reads 51.2%, within one point.   run seventh_route
+                 is derived again.
+P6      medium   An SRAM clock branch that taps a net behind   Branches tap nets ahead of every gate, and   Clock tree stage, run seventh_route
+                 a bank's gate loses its clock whenever that   the clock tree stage stops on a tap behind
+                 bank holds, in memory test too.               one.
+P7      low      A gate driving eight clock pins over 100 um   The clock pin slew limit is checked on the   Own clock tree check and sign-off clock
+                 of wire gives 0.15 to 0.17 ns at the typical  built tree, where the builder puts buffers   pin slew, runs seventh_route and
+                 corner, over the 150 ps limit.                under each gate.                             sixth_signoff
+P8      low      With ``test_mode`` as the test enable, every  None: capture must clock every flip-flop,    None
+                 gate is open in capture, so a stuck-at fault  as the engines' gates already do. The
+                 on a load condition is not observable by      faults are left to functional test.
+                 scan.
+P9      low      The plan cited a Clock gates chapter that it  The chapter is written from the synthesis    The Clock gates chapter
+                 did not contain.                              report by scripts/gate_chapter.py.
 ======= ======== ============================================ ============================================ ==========================================

@@ -332,6 +332,80 @@ are added toward the far sinks. Each SRAM branch starts at a buffer beside
 the driver of the net it taps, one SRAM to a tapped net, and gets repeaters
 in the same way.
 
+Power and clock gating
+----------------------
+
+The workload's power at the typical corner must stay at or below 70.5 mW,
+10% under the 78.4 mW of release 1.0, with every other target as before.
+Release 1.0 spent three quarters of its power in registers and their clock:
+36.5 mW in flip-flops, most of it the clock pin's own power, and 23.6 mW in
+the clock network, of which 14 mW in leaf buffers. Only the two FFT engines
+were gated, and about 1,800 flip-flops that hold their value for most of the
+workload were clocked in every cycle through a recirculating multiplexer.
+
+Every bank of eight or more enable flip-flops that share a clock and a load
+enable on ``clk_core`` or ``clk_ctrl`` is clocked through its own
+``clock_gate``. Synthesis inserts the gates after flattening and then ties
+each gate's test enable to ``test_mode``, so that every gate is open in
+shift and capture. The gate's enable is the bank's load condition as the
+RTL states it, and the enable flip-flops lose their recirculating
+multiplexer. The memory test entry registers (address, data and bit mask,
+137 flip-flops) load only while ``bist_port`` is out of its functional
+state, which covers every cycle in which A_BIST_EN is high.
+Registers that load in every cycle, including the FFT engines' own, are not
+gated further. The equivalence check proves each gated bank against the RTL
+with its gate taken as an enable.
+
+================= ========== =========== ===== ==================================================================
+Unit              Clock      Flip-flops  Gates Enables
+================= ========== =========== ===== ==================================================================
+peak picker       clk_core   597         19    ``write_slot`` per entry, stage and fit loads
+top level         clk_core   431         15    memory test entry, result, pick, configuration and read-back loads
+tile loader       clk_core   130         2     ``take`` and the shift condition
+normalizer        clk_core   123         4     ``offset``, ``pending_load``, square and position loads
+control registers clk_ctrl   104         5     ``cfg_start``, ``status_take`` and register writes
+result port       clk_core   90          1     ``fill``
+template loader   clk_core   49          3     ``take``, ``move`` and the mask sum load
+transpose         clk_core   48          4     ``tr_in_valid``, ``read_start`` and exponent loads
+pass sequencer    clk_core   37          5     slot, tile and region loads
+top level         clk_ctrl   32          1     register read data load
+splitter          clk_core   26          2     code and bin loads
+multiplier        clk_core   21          2     ``take`` and the read address load
+control registers clk_core   20          1     ``status_start``
+================= ========== =========== ===== ==================================================================
+
+The 59 gates cover 1,708 flip-flops. Flip-flops are counted under the
+unit that names them. A gate that serves
+registers of two units, because they share one enable, is counted under
+both. The gates and
+their banks are listed one by one in the Clock gates chapter, which the
+synthesis script writes.
+
+Each gate is placed after global placement at the middle of the registers
+it clocks, and the tree builder gives it a subtree of its own and counts
+the subtree's delay when it balances the tree above, so that gated and
+ungated registers see the same latency. The gate latches its enable while
+the clock is low, so the enable must settle before the clock reaches the
+gate, which is earlier than at the registers by the subtree's delay
+(0.6 to 0.8 ns at the slow corner for four to eight leaves). An enable
+path therefore has about 7.67 - 1.05 * D - 0.2 ns at the slow corner for
+a subtree delay D, against 7.5 ns for the multiplexer select it replaces.
+The clock tree stage reports the worst enable slack at the slow corner
+with the register latency, before routing, and the port register skew is
+read on that database. SRAM clock branches tap only nets ahead of every
+register bank's gate, and the tree stage stops on a tap behind one. The
+configuration and status holding registers cross between the domains, and
+their gates take the same enables as the multiplexers did, which follow
+from the listed synchronizers.
+
+Removing the multiplexers frees about 25,000 um2 of cells. The outline of
+release 1.0 is kept, because the chip's floorplan holds it, and utilization
+of the L drops by about 0.7 point, within its one-point tolerance.
+
+Leaf buffers are ``sg13g2_buf_4``. A leaf drives at most eight clock pins
+within 60 um, which ``sg13g2_buf_8`` served at twice the internal energy
+per transition.
+
 Memory test bus
 ---------------
 
@@ -357,9 +431,14 @@ targets.
 RTL freeze
 ----------
 
-The RTL in ``rtl/`` is frozen at commit 791fc6b, the last commit that
-changed it. The first full pass through routing and sign-off called for no
-RTL change: the test read-back and the datapath reset, which missed timing
+The RTL in ``rtl/`` was frozen for release 1.0 at commit 791fc6b. Release
+1.1 opened it once, for power, at commit 36af86e, where the memory test
+entry registers of ``bist_port`` stopped loading in functional use, and it
+is frozen again there. The clock gates of release 1.1 come from synthesis
+and leave the RTL as it is.
+
+The first full pass through routing and sign-off called for no RTL
+change: the test read-back and the datapath reset, which missed timing
 in that pass, meet it once the flow estimates wires at their extracted
 capacitance. Every later RTL change needs a reason from a report, a review
 or a failing test, given in its commit message, and continuous integration

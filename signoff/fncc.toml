@@ -82,6 +82,11 @@ what = "unread_input"
 names = ["tpl_data[9]", "tpl_data[10]", "tpl_data[11]", "tpl_data[12]", "tpl_data[13]", "tpl_data[14]", "tpl_data[25]", "tpl_data[26]", "tpl_data[27]", "tpl_data[28]", "tpl_data[29]", "tpl_data[30]"]
 reason = "bits 14:9 of each template half are reserved and must be sent as zero"
 
+# workload power at the typical corner, 10% below release 1.0's 78.4 mW
+[[goal]]
+figure = "power_mw"
+max = 70.5
+
 # the extra rules run on one core for over an hour at this size; a release
 # leaves them out too
 [decks]

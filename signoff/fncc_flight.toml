@@ -104,6 +104,11 @@ figure = "moved_pct"
 value = "100 * cells_moved / placed_cells"
 max = 3.0
 
+# workload power at the typical corner, 10% below release 1.0's 78.4 mW
+[[goal]]
+figure = "power_mw"
+max = 70.5
+
 # the extra rules run on one core for over an hour at this size; a release
 # leaves them out too
 [decks]
