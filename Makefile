@@ -12,7 +12,7 @@ export FLOW_OUT := $(OUT)
 export FFT_WIDTH
 export TMPDIR := /tmp
 
-.PHONY: synth floorplan scan pdn place detail timing timing-detail check-floorplan ci-flow early image image-final clean-flow
+.PHONY: synth floorplan scan pdn place detail timing timing-detail check-floorplan gate-timing ci-flow early image image-final clean-flow
 
 # A stage runs again when the content of its inputs changes. Each stamp is named
 # by a digest of its own scripts and the digest of the stage before it.
@@ -88,6 +88,10 @@ $(STAMPS)/timing-detail.$(timing_detail_digest): | $(STAMPS)/detail.$(detail_dig
 
 check-floorplan:
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# clock gate enables and port register latency on the clock tree database
+gate-timing: cts
+	CHECK_DB=$(OUT)/cts.odb $(OPENROAD) scripts/gate_timing.tcl
 
 # Global placement leaves cells overlapping, so the floorplan is checked on the
 # legalized database, which takes seconds more.

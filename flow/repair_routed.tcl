@@ -59,7 +59,10 @@ read_extracted
 foreach mode {func mbist} {
     read_sdc constraints/fncc_$mode.sdc
     set_max_transition $max_slew_ns [current_design]
-    repair_timing -setup -setup_margin $setup_margin
+    # Removing a buffer merges two routed nets, and the incremental global
+    # router stopped (GRT-0703) where their routes did not meet at the
+    # buffer's pin. The first release's repair removed none.
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
     repair_timing -hold -hold_margin $hold_margin
 }
 read_sdc constraints/fncc_shift.sdc
