@@ -2,7 +2,7 @@ source flow/config.tcl
 set out $::env(FLOW_OUT)
 set_thread_count 6
 
-read_db $out/eco.odb
+read_db $out/close.odb
 set block [ord::get_db_block]
 
 check_placement

@@ -21,8 +21,8 @@ set_dont_use [concat $dont_use sg13g2_buf_1]
 # once the SPEF is in.
 proc read_extracted {} {
     global base
-    read_spef -corner slow $base/eco_slow.spef
-    read_spef -corner fast $base/eco_fast.spef
+    read_spef -corner slow $base/close_slow.spef
+    read_spef -corner fast $base/close_fast.spef
 }
 read_extracted
 read_sdc constraints/flight/fncc_func.sdc

@@ -1,0 +1,80 @@
+source flow/config.tcl
+set out $::env(FLOW_OUT)
+set_thread_count 12
+
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+read_db $out/eco.odb
+set ::clock_tree_built 1
+source flow/repair_setup.tcl
+source flow/droute.tcl
+source flow/eco_lib.tcl
+set_propagated_clock [all_clocks]
+read_spef -corner slow $out/eco_slow.spef
+read_spef -corner fast $out/eco_fast.spef
+report_slack "close before"
+
+# nets that the repair round's own route left near a limit
+# The round sizes its fixes before its incremental route, so a net whose
+# new route runs longer than its estimate can end over its slew limit (the
+# seventh route left row_out_re[13] at 1.75 ns against 1.0 ns). On the
+# round's extraction each such net gets a buffer beside its driver, and the
+# changed nets are routed again.
+remove_fillers
+set cells_before [llength [$block getInsts]]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set before [pin_places]
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode bist_en}]
+set_max_transition $max_slew_ns [current_design]
+set near [nets_near_limit $before 0.1 [expr {$max_cap_margin / 100.0}]]
+puts "close: [buffer_at_driver $near close] nets buffered at their driver"
+read_sdc constraints/fncc_func.sdc
+report_slack "close repaired"
+
+# only the new cells move
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set changed {}
+dict for {name pins} [pin_places] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        lappend changed $name
+    }
+}
+foreach name $changed {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts [format "close: %d cells added, %d nets changed" \
+    [expr {[llength [$block getInsts]] - $cells_before}] [llength $changed]]
+global_route -end_incremental -congestion_report_file $out/reports/close_congestion.rpt
+
+filler_placement $fillers
+global_connect
+check_placement -verbose
+route_detail close
+write_db $out/close.odb
+
+extract_corners close
+report_routed close $out/close.odb
