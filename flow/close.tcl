@@ -38,6 +38,46 @@ set_max_transition $max_slew_ns [current_design]
 set near [nets_near_limit $before 0.1 [expr {$max_cap_margin / 100.0}]]
 puts "close: [buffer_at_driver $near close] nets buffered at their driver"
 read_sdc constraints/fncc_func.sdc
+
+# clock pins near their slew limit
+# Clock pins may see 150 ps at the typical corner, about 0.2 ns at the slow
+# corner. A gate's bank can lie spread over the die, and a branch of the
+# transpose buffer's write counters ran 270 um to five registers at 0.215 ns
+# (158 ps typical). Registers over 0.18 ns get a buffer among them.
+set clock_pin_slew 0.18
+set late [dict create]
+foreach pin [all_registers -clock_pins] {
+    if {![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]
+        && [get_property $pin slew_max] > $clock_pin_slew} {
+        dict lappend late [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+}
+set clock_buffers 0
+dict for {net_name pins} $late {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
+        set x [expr {$x + $px / double([llength $pins])}]
+        set y [expr {$y + $py / double([llength $pins])}]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net_name] -load_pins $pins \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name clkbuf_close_ \
+        -net_name clknet_close_
+    set branch [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    $branch setSigType CLOCK
+    incr clock_buffers
+    puts "close: $net_name, [llength $pins] clock pins over $clock_pin_slew ns, buffered by\
+        [[[$branch getFirstOutput] getInst] getName]"
+}
+puts "close: $clock_buffers clock buffers added"
+
+# hold after the new clock buffers, in every mode as the repair round does
+foreach mode {func mbist shift} {
+    read_sdc constraints/fncc_$mode.sdc
+    repair_timing -hold -hold_margin 0.1
+}
+read_sdc constraints/fncc_func.sdc
 report_slack "close repaired"
 
 # only the new cells move
