@@ -103,9 +103,11 @@ P5      medium   Removing the multiplexers takes 0.7 point     The outline of re
 P6      medium   An SRAM clock branch that taps a net behind   Branches tap nets ahead of every gate, and   Clock tree stage, run seventh_route
                  a bank's gate loses its clock whenever that   the clock tree stage stops on a tap behind
                  bank holds, in memory test too.               one.
-P7      low      A gate driving eight clock pins over 100 um   The clock pin slew limit is checked on the   Own clock tree check and sign-off clock
-                 of wire gives 0.15 to 0.17 ns at the typical  built tree, where the builder puts buffers   pin slew, runs seventh_route and
-                 corner, over the 150 ps limit.                under each gate.                             sixth_signoff
+P7      low      A gate driving eight clock pins over 100 um   The builder put buffers under every gate,    Sign-off clock pin slew, run
+                 of wire gives 0.15 to 0.17 ns at the typical  but a spread bank still left one branch at   sixth_signoff (95 ps); close stage,
+                 corner, over the 150 ps limit.                158 ps. After routing, register clock pins   run seventh_route
+                                                               over 0.18 ns at the slow corner get a
+                                                               buffer among them.
 P8      low      With ``test_mode`` as the test enable, every  None: capture must clock every flip-flop,    None
                  gate is open in capture, so a stuck-at fault  as the engines' gates already do. The
                  on a load condition is not observable by      faults are left to functional test.

@@ -402,6 +402,11 @@ Removing the multiplexers frees about 25,000 um2 of cells. The outline of
 release 1.0 is kept, because the chip's floorplan holds it, and utilization
 of the L drops by about 0.7 point, within its one-point tolerance.
 
+A bank can lie spread over the die, and its subtree then has long
+branches. After routing, register clock pins over 0.18 ns at the slow
+corner (about 135 ps at the typical corner, against 150 ps allowed) get a
+buffer among them, and hold is repaired again.
+
 Leaf buffers are ``sg13g2_buf_4``. A leaf drives at most eight clock pins
 within 60 um, which ``sg13g2_buf_8`` served at twice the internal energy
 per transition.

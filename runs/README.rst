@@ -49,6 +49,16 @@ second_flight, eco              flight    +0.058   0.0      +0.068   0        0 
 second_flight, signoff          signoff   +0.352   0.0      +0.077   0        0        1,023,768
 release_1_0, base               signoff   +0.357   0.0      +0.042   0        0        1,020,513
 release_1_0, flight             signoff   +0.352   0.0      +0.077   0        0        1,023,768
+power_breakdown_1_0             check     not run  not run  not run  not run  not run  not run
+seventh_route, place            place     +0.109   0.0      not run  not run  not run  926,381
+seventh_route, cts              cts       +0.058   0.0      +0.048   not run  not run  991,067
+seventh_route, route            route     -0.288   -2.721   -0.080   0        0        994,137
+seventh_route, eco              eco       +0.012   0.0      +0.049   0        0        1,007,801
+seventh_route, close            close     +0.008   0.0      +0.091   0        0        1,008,407
+sixth_signoff                   signoff   +0.229   0.0      +0.105   0        0        1,008,407
+third_flight, eco               flight    +0.084   0.0      +0.089   0        0        1,009,186
+third_flight, signoff           signoff   +0.300   0.0      +0.108   0        0        1,012,359
+power_breakdown_1_1             check     not run  not run  not run  not run  not run  not run
 =============================== ========= ======== ======== ======== ======== ======== ===========
 
 The placement_buffer_chains runs used the first complete RTL (65,212
@@ -94,3 +104,12 @@ area.
 
 release_1_0 is the release run of both configurations on the databases of
 sixth_route and second_flight; its figures are sign-off's.
+
+seventh_route is the release 1.1 base, built by ``make`` from an empty
+build folder with the clock gating, buf_4 leaves and the close stage. Its
+place row is the placement's worst slack before the clock tree, its other
+rows are the flow's own extraction, and its close row carries the cell
+area that sign-off read. sixth_signoff is the base sign-off of release 1.1
+and third_flight the flight ECO on it, with rows as second_flight's.
+power_breakdown_1_0 and power_breakdown_1_1 read sign-off's power output
+and change nothing.

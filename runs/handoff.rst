@@ -190,3 +190,29 @@ Not checked: the test modes have no Liberty models, and the Hand-off views
 section of the Integration chapter says how the chip times them. ``make
 views``, which writes the flow's own views into ``build/flow/views`` with
 the same script, was not run.
+
+Release 1.1
+-----------
+
+``make handoff`` and ``make handoff-flight`` wrote and checked the views of
+the release 1.1 databases, the base of seventh_route and the flight of
+third_flight, at commit 1d219c9, beside their sign-offs. The base views
+took 6 minutes and their check 12, and the flight's ran after the flight
+ECO in about the same time. Both checks passed at every corner, and the
+functional mode read the same worst slacks from the hand-off files as
+from the project's constraints:
+
+.. code-block:: text
+
+   base   func slow: worst slack max 0.0081, worst slack min 0.2196
+   base   func fast: worst slack max 2.8306, worst slack min 0.0912
+   flight func slow: worst slack max 0.0843, worst slack min 0.2343
+   flight func fast: worst slack max 2.8276, worst slack min 0.0887
+   PASS files / copies / paths / sdc_text
+   PASS sdc_timing slow / typ / fast
+   PASS abstract / models / parasitics
+   handoff_check: all checks passed
+
+These are the flow's extraction, which reads setup about 0.2 ns below
+sign-off (sixth_signoff: +0.229 ns).
+

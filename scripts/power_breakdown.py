@@ -5,11 +5,14 @@ import json
 import os
 import re
 import sys
+import types
 
 CORE_HZ = 1.2e8
+CLOCK_HZ = {"clk_core": CORE_HZ, "clk_ctrl": 5e7}
 TOLERANCE = 0.001
 HELD_DENSITY = 0.001
 CLOCK_PORTS = ("clk_core", "clk_ctrl")
+TEST_ENTRY_GATE = "mbist_bm_clock_gate.u_cell"
 
 CELL_CLASSES = [
     (re.compile(r"RM_IHPSG13_1P_\w+$"), "sram"),
@@ -178,17 +181,11 @@ def mw(watts):
     return f"{watts * 1e3:.3f}"
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("signoff_out")
-    parser.add_argument("netlist")
-    parser.add_argument("-o", "--output")
-    arguments = parser.parse_args()
-
-    figures = read_report(arguments.signoff_out)
-    power = read_power(arguments.signoff_out)
-    activity = read_activity(arguments.signoff_out)
-    instances = read_netlist(arguments.netlist)
+def breakdown(folder, netlist):
+    figures = read_report(folder)
+    power = read_power(folder)
+    activity = read_activity(folder)
+    instances = read_netlist(netlist)
 
     # every instance has a power line
     missing = [name for name in instances if name not in power]
@@ -463,8 +460,11 @@ def main():
             frontier.extend(child for child in children[heaviest] if child not in gates)
         cells, watts, sinks = subtree(root)
         rate = pin_activity(f"{root}.GCLK" if root in gates else root)[0]
+        port = root
+        while port in clock_parent:
+            port = clock_parent[port]
         tree_rows.append([root, len(cells), mw(watts), sum(sinks.values()), len(frontier),
-                          f"{rate / (2 * CORE_HZ):.3f}" if root != "clk_ctrl" else "1.000"])
+                          f"{rate / (2 * CLOCK_HZ[port]):.3f}" if root != "clk_ctrl" else "1.000"])
         for node in frontier:
             branches.append((root, node) + subtree(node))
     rows = [[root, node, len(cells), mw(watts), sum(sinks.values()), units_text(sinks)]
@@ -617,13 +617,237 @@ def main():
     output.append(rst_table(["SRAM", "Size", "mW", "MEN p", "MEN Mt/s", "REN p", "REN Mt/s",
                              "WEN p", "WEN Mt/s", "DOUT bits unloaded"], rows))
 
+    design = types.SimpleNamespace(figures=figures, power=power, instances=instances, kinds=kinds,
+                                   table=table, grand=grand, clock_cells=clock_cells,
+                                   clock_sinks=clock_sinks, children=children)
+    return output, design
+
+
+# before and after
+
+def tool_lines(folder):
+    with open(os.path.join(folder, "report.json")) as handle:
+        report = json.load(handle)
+    check = report.get("checks", {}).get("power")
+    if not check:
+        fail(f"{folder}/report.json has no power check")
+    totals = [item["text"] for item in check.get("items", []) if item.get("name") == "total"]
+    if not totals:
+        fail(f"{folder}/report.json has no power total")
+    figures = report["figures"]
+    lines = [f"power: {totals[0]}",
+             "power_mw {power_mw:.3f}  internal {internal_power_mw:.3f}  switching "
+             "{switching_power_mw:.3f}  leakage {leakage_power_mw:.3f}".format(**figures),
+             "clock {clock_power_mw:.3f}  sequential {sequential_power_mw:.3f}  combinational "
+             "{combinational_power_mw:.3f}  macro {macro_power_mw:.3f}".format(**figures)]
+    lines += [f"note: {note}" for note in check.get("notes", [])]
+    return lines
+
+
+def difference(watts):
+    return f"{watts * 1e3:+.3f}"
+
+
+def check_sum(what, watts, before, after):
+    tool = after.figures["power_mw"] - before.figures["power_mw"]
+    if abs(watts * 1e3 - tool) > TOLERANCE * abs(tool):
+        fail(f"{what} add up to {watts * 1e3:+.3f} mW against the tool's difference {tool:+.3f} mW")
+
+
+def behind_gates(design, gates):
+    # clock cells and clock pins below each gate, down to the next gate
+    cells, sinks = {}, {}
+    for gate in gates:
+        stack = [gate]
+        while stack:
+            node = stack.pop()
+            for sink in design.clock_sinks.get(node, []):
+                sinks[sink] = gate
+            for child in design.children.get(node, []):
+                if design.kinds[child] != "gate":
+                    cells[child] = gate
+                    stack.append(child)
+    return cells, sinks
+
+
+FIX_ROWS = ("fix 1", "fix 2", "fix 3", "other")
+PARTS = {
+    "fix 1 flops": ("fix 1", "bank flip-flops, own"),
+    "fix 1 clock": ("fix 1", "bank flip-flops, clock"),
+    "fix 2 flops": ("fix 2", "memory test registers, own"),
+    "fix 2 clock": ("fix 2", "memory test registers, clock"),
+    "fix 3 leaves": ("fix 3", "leaf cells, other clock pins"),
+    "flops": ("other", "other flip-flops"),
+    "combinational": ("other", "combinational"),
+    "sram": ("other", "SRAM macros"),
+    "trunk": ("other", "clock tree above the leaves"),
+    "added gates": ("other", "added gates, own"),
+}
+
+
+def allocate(design, bank_bits, test_bits, added, gated_cells):
+    parts = collections.Counter()
+
+    def sink_part(sink):
+        bit = bit_name(sink)
+        if bit in bank_bits:
+            return "fix 1 clock"
+        if bit in test_bits:
+            return "fix 2 clock"
+        return "fix 3 leaves"
+
+    for name, kind in design.kinds.items():
+        watts = design.power[name][1] + design.power[name][2]
+        if kind == "flop":
+            bit = bit_name(name)
+            part = "fix 1 flops" if bit in bank_bits else "fix 2 flops" if bit in test_bits else "flops"
+            parts[part] += watts
+        elif kind == "sram":
+            parts["sram"] += watts
+        elif name in added:
+            parts["added gates"] += watts
+        elif name in gated_cells:
+            parts["fix 2 clock" if gated_cells[name] == TEST_ENTRY_GATE else "fix 1 clock"] += watts
+        elif name in design.clock_cells and design.clock_sinks.get(name):
+            sinks = design.clock_sinks[name]
+            for sink in sinks:
+                parts[sink_part(sink)] += watts / len(sinks)
+        elif name in design.clock_cells:
+            parts["trunk"] += watts
+        else:
+            parts["combinational"] += watts
+    return parts
+
+
+def compare(before, after, before_folder, after_folder):
+    output = []
+    output.append("\n".join(["Before:", ""] + [f"   {line}" for line in tool_lines(before_folder)] +
+                            ["", "After:", ""] + [f"   {line}" for line in tool_lines(after_folder)]))
+
+    # units and groups
+    units = sorted(set(before.table) | set(after.table),
+                   key=lambda unit: sum(after.table[unit].values()) - sum(before.table[unit].values()))
+    rows = []
+    for unit in units:
+        old, new = before.table[unit], after.table[unit]
+        rows.append([unit, mw(sum(old.values())), mw(sum(new.values())),
+                     difference(sum(new.values()) - sum(old.values()))] +
+                    [difference(new[group] - old[group]) for group in GROUPS])
+    unit_sum = after.grand - before.grand
+    rows.append(["total", mw(before.grand), mw(after.grand), difference(unit_sum)] +
+                [difference(sum(after.table[unit][group] - before.table[unit][group] for unit in units))
+                 for group in GROUPS])
+    output.append(rst_table(["Unit", "Before mW", "After mW", "Difference"] + list(GROUPS), rows))
+    output.append("Differences are after minus before, in mW.")
+    check_sum("units", unit_sum, before, after)
+
+    rows = []
+    for group in GROUPS:
+        old = sum(before.table[unit][group] for unit in units)
+        new = sum(after.table[unit][group] for unit in units)
+        rows.append([group, mw(old), mw(new), difference(new - old)])
+    rows.append(["total", mw(before.grand), mw(after.grand), difference(unit_sum)])
+    tool_difference = after.figures["power_mw"] - before.figures["power_mw"]
+    output.append(rst_table(["Group", "Before mW", "After mW", "Difference"], rows))
+    output.append(f"Tool power_mw {before.figures['power_mw']:.3f} mW before, "
+                  f"{after.figures['power_mw']:.3f} mW after, difference {tool_difference:+.3f} mW.")
+
+    # gates and registers of each fix
+    before_gates = {name for name, kind in before.kinds.items() if kind == "gate"}
+    added = sorted(name for name, kind in after.kinds.items()
+                   if kind == "gate" and name not in before_gates and name in after.clock_cells)
+    if TEST_ENTRY_GATE not in added:
+        fail(f"no added gate {TEST_ENTRY_GATE} in the after netlist")
+    gated_cells, gated_sinks = behind_gates(after, added)
+    bank_bits, test_bits = set(), set()
+    for sink, gate in gated_sinks.items():
+        if after.kinds[sink] != "flop":
+            fail(f"{sink} ({after.kinds[sink]}) is clocked behind the added gate {gate}")
+        (test_bits if gate == TEST_ENTRY_GATE else bank_bits).add(bit_name(sink))
+    before_bits = {bit_name(name) for name, kind in before.kinds.items() if kind == "flop"}
+    unmatched = sorted((bank_bits | test_bits) - before_bits)
+    if unmatched:
+        fail(f"{len(unmatched)} flip-flops behind the added gates have no namesake in the before "
+             f"netlist (first {unmatched[0]})")
+    after_bits = {bit_name(name) for name, kind in after.kinds.items() if kind == "flop"}
+
+    # what each fix recovered
+    old = allocate(before, bank_bits, test_bits, set(), {})
+    new = allocate(after, bank_bits, test_bits, set(added), gated_cells)
+    fix_sum = sum(new.values()) - sum(old.values())
+    check_sum("fix rows", fix_sum, before, after)
+    counts = {"fix 1": (len(added) - 1, len(bank_bits)), "fix 2": (1, len(test_bits))}
+    rows = []
+    for fix in FIX_ROWS:
+        keys = [key for key, (owner, _) in PARTS.items() if owner == fix]
+        was, now = sum(old[key] for key in keys), sum(new[key] for key in keys)
+        gates, flops = counts.get(fix, ("", ""))
+        rows.append([fix, gates, flops, mw(was), mw(now), mw(was - now)])
+    rows.append(["total", "", "", mw(sum(old.values())), mw(sum(new.values())), mw(-fix_sum)])
+    output.append(rst_table(["Fix", "Gates", "Flip-flops", "Before mW", "After mW", "Recovered mW"],
+                            rows))
+    output.append("Fixes 1 and 2 take the own power of the flip-flops behind their gates, matched by "
+                  "name without the cell suffix, and their clock, which is their share of the leaf "
+                  "cells before and every cell behind the gates after, a leaf cell being shared "
+                  "equally among the clock pins it drives. Fix 3 takes the rest of the leaf cells, "
+                  "and other takes the remaining power, the added gates' own power and the tree "
+                  "above the leaves included.")
+    rows = [[fix, label, mw(old[key]), mw(new[key]), mw(old[key] - new[key])]
+            for key, (fix, label) in PARTS.items()]
+    output.append(rst_table(["Fix", "Part", "Before mW", "After mW", "Recovered mW"], rows))
+    output.append(f"{len(before_bits)} flip-flops before, {len(after_bits)} after, "
+                  f"{len(before_bits & after_bits)} matched by name.")
+
+    # clock cells by level
+    def levels(design, gated):
+        result = collections.defaultdict(lambda: [0, 0.0])
+        for name in design.clock_cells:
+            cell = design.instances[name][0]
+            if design.kinds[name] == "gate":
+                level = "gate"
+            elif name in gated:
+                level = "behind added gate"
+            elif design.clock_sinks.get(name):
+                level = "leaf"
+            else:
+                level = "trunk"
+            result[(level, cell)][0] += 1
+            result[(level, cell)][1] += design.power[name][1] + design.power[name][2]
+        return result
+
+    was, now = levels(before, {}), levels(after, gated_cells)
+    order = ("leaf", "behind added gate", "trunk", "gate")
+    keys = sorted(set(was) | set(now), key=lambda key: (order.index(key[0]), -now[key][1] - was[key][1]))
+    rows = [[level, cell, was[(level, cell)][0], mw(was[(level, cell)][1]), now[(level, cell)][0],
+             mw(now[(level, cell)][1]), difference(now[(level, cell)][1] - was[(level, cell)][1])]
+            for level, cell in keys]
+    was_total, now_total = sum(item[1] for item in was.values()), sum(item[1] for item in now.values())
+    rows.append(["total", "", sum(item[0] for item in was.values()), mw(was_total),
+                 sum(item[0] for item in now.values()), mw(now_total), difference(now_total - was_total)])
+    output.append(rst_table(["Level", "Cell", "Before", "Before mW", "After", "After mW", "Difference"],
+                            rows))
+    return output
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("signoff_out")
+    parser.add_argument("netlist")
+    parser.add_argument("--before", nargs=2, metavar=("SIGNOFF_OUT", "NETLIST"))
+    parser.add_argument("-o", "--output")
+    arguments = parser.parse_args()
+
+    output, after = breakdown(arguments.signoff_out, arguments.netlist)
+    if arguments.before:
+        _, before = breakdown(*arguments.before)
+        output += compare(before, after, arguments.before[0], arguments.signoff_out)
+
     text = "\n\n".join(output) + "\n"
     if arguments.output:
         with open(arguments.output, "w") as handle:
             handle.write(text)
     else:
         sys.stdout.write(text)
-
 
 if __name__ == "__main__":
     main()

@@ -9,7 +9,7 @@ sub-pixel fit and the four best matches of every search region. It is one
 flat block in IHP SG13G2 at 120 MHz, in an L-shaped outline whose northeast
 quarter is left to the camera pre-processor.
 
-![routed fncc](runs/sixth_route.png)
+![routed fncc](runs/seventh_route.png)
 
 The specification is in [doc/](doc/): the plan with its floorplan, clocks
 and schedule (specification.rst), the ports, registers and records
@@ -20,84 +20,92 @@ integration needs (integration.rst).
 
 ## Status
 
-Release 1.0 (tag v1.0). The RTL is frozen at commit 791fc6b (see the
-specification's RTL freeze section). Both steppings are signed off:
+Release 1.1 cuts the workload's power from 78.4 mW to 63.96 mW at the
+typical corner, with function, throughput and every other target as in
+release 1.0. Synthesis puts a clock gate with test override on every bank
+of eight or more enable flip-flops (59 gates, 1,708 flip-flops, listed in
+the Clock gates chapter), the memory test entry registers load only in
+memory test, and the clock tree's leaf buffers are ``sg13g2_buf_4``. The
+RTL was opened once for the memory test registers (commit 36af86e) and is
+frozen there. The figures below come from commit 1d219c9, whose flow built both
+databases and whose sign-off configuration judged them.
 
 - Base: `make` built the routed database from an empty build folder (run
-  sixth_route; stages to the route at commit 65160b6, the repair round and
-  GDS at commit 9819e5f, with the same inputs to every stage up to the
-  route). The whole sign-off on it gave SIGNOFF PASS with its figures
-  recorded (run fifth_signoff) and again with `--release` (run release_1_0,
-  at commit 30da8e0).
-- Flight: the flight ECO on that database (`make flight`, commit 05c36e2,
-  run second_flight) signed off with `--record` except for a pending row
-  that no longer matched anything, and then gave SIGNOFF PASS with
-  `--release` (run release_1_0).
+  seventh_route, at commits 09569ae to 1d219c9 with the same inputs to
+  every stage), and the whole sign-off with `--record` gave SIGNOFF PASS (run
+  sixth_signoff).
+- Flight: the flight ECO on that database (run third_flight) and its whole
+  sign-off with `--record` gave SIGNOFF PASS.
+- Release run: not run in this session. A release run from a clean checkout
+  (`make -k -j2 signoff SIGNOFF_FLAGS=--release`) starts from an empty
+  build folder, and the stages of seventh_route and third_flight took
+  about four hours on this machine (runs seventh_route and third_flight),
+  more than was left after the rebuild. It is open.
 
-The release run (`make -k -j2 signoff SIGNOFF_FLAGS=--release`, 34
-minutes) read the same figures as the recorded runs below and passed every
-own script on both databases. From an empty build folder the base, the
-flight ECO and both sign-offs take about three and a half hours on 15
-cores (run release_1_0).
+Release 1.0 is commit 2f66f89 (`git checkout 2f66f89`, then `make`); its
+figures are in that commit's README and in runs release_1_0 and
+fifth_signoff.
 
 | Target | Specification | Base | Flight | Source |
 |---|---|---|---|---|
-| Core clock at the slow corner | 120 MHz, setup slack >= 0 | +0.357 ns | +0.352 ns | runs fifth_signoff, second_flight |
-| Hold in every mode and corner | >= 0 with 40 ps (base) or 60 ps (flight) uncertainty | +0.042 ns | +0.077 ns | runs fifth_signoff, second_flight |
-| Recovery and removal | >= 0 | met | met | runs fifth_signoff, second_flight |
-| Tile interval | <= 4,400 cycles | 3,267 cycles | the same netlist logic | bench workload, run fifth_signoff |
-| Peak latency | <= 6,000 cycles | 2,892 cycles | the same | bench workload, run fifth_signoff |
-| Template switch | counted in the search time | 6,089 cycles | the same | bench workload, run fifth_signoff |
+| Power on the workload, typical corner | at most 70.5 mW (release 1.0: 78.4 mW) | 63.96 mW | 64.01 mW | runs sixth_signoff, third_flight, power_breakdown_1_1 |
+| Core clock at the slow corner | 120 MHz, setup slack >= 0 | +0.229 ns | +0.300 ns | runs sixth_signoff, third_flight |
+| Hold in every mode and corner | >= 0 with 40 ps (base) or 60 ps (flight) uncertainty | +0.105 ns | +0.108 ns | runs sixth_signoff, third_flight |
+| Recovery and removal | >= 0 | met | met | runs sixth_signoff, third_flight |
+| Tile interval | <= 4,400 cycles | 3,267 cycles | the same netlist logic | bench workload, run sixth_signoff |
+| Peak latency | <= 6,000 cycles | 2,892 cycles | the same | bench workload, run sixth_signoff |
+| Template switch | counted in the search time | 6,089 cycles | the same | bench workload, run sixth_signoff |
 | 512x512 search | < 38 ms | 27.9 ms | the same | from the three figures above |
-| Cells | about 32,000 (limit 64,000) | 44,697 at FFT_WIDTH 16, buffers and ties aside | the same | sign-off size check, run fifth_signoff |
-| Die area | goal at most 4.62 mm² | 4.57 mm² (3024 x 1512 um) | the same outline (frozen) | sign-off goals, runs fifth_signoff, second_flight |
-| Utilization of the L | 52% | 52.1% after detailed placement | - | `scripts/check_floorplan.tcl`, run fourth_route (the same placement in sixth_route) |
-| Max transition | 1.5 ns (base), 1.0 ns (flight), and each pin's Liberty limit | met, worst 0.549 ns against 0.595 ns (A_ADDR[8] of u_ms0) | met, worst 0.539 ns against 0.595 ns (A_BIST_BM[13] of u_ms0) | runs fifth_signoff, second_flight |
-| Max capacitance | Liberty limits | met, worst 55.9 fF against 64 fF | met, worst 44.0 fF against 64 fF | runs fifth_signoff, second_flight |
-| Clock pin slew | 150 ps at the typical corner | 83 ps | 83 ps | runs fifth_signoff, second_flight |
-| Port register skew | 0.5 ns from the port registers' mean | 0.386 ns | 0.388 ns | runs fifth_signoff, second_flight |
-| Register clock skew | reported | 0.660 ns at the slow corner | 0.660 ns | runs fifth_signoff, second_flight |
-| Instances moved by the ECO | at most 3% | - | 0 (201 added, 0 resized) | sign-off frozen check, run second_flight |
-| Hold buffers | < 8% of cell area | 1.31% | 1.62% | `scripts/hold_share.tcl`, runs fifth_signoff, second_flight |
-| Static IR drop | 3% per rail | 0.083% worst rail | 0.093% worst rail | runs fifth_signoff, second_flight |
-| DRC and LVS | clean | clean (kit deck without its extra rules); LVS clean | the same | runs fifth_signoff, second_flight |
-| Line and branch coverage | 90% | 95.8% and 95.8% | the same | sign-off coverage, run fifth_signoff |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | the same draw | sign-off mutants, default draw, run fifth_signoff |
-| Power on the workload | reported | 78.4 mW at the typical corner | 78.4 mW | runs fifth_signoff, second_flight |
+| Cells | about 32,000 (limit 64,000) | 41,510 at FFT_WIDTH 16, buffers and ties aside | the same | sign-off size check, run sixth_signoff |
+| Die area | goal at most 4.62 mm² | 4.57 mm² (3024 x 1512 um) | the same outline (frozen) | sign-off goals, runs sixth_signoff, third_flight |
+| Utilization of the L | 52% within one point | 51.2% after detailed placement | - | `scripts/check_floorplan.tcl`, run seventh_route |
+| Max transition | 1.5 ns (base), 1.0 ns (flight), and each pin's Liberty limit | met, worst 0.552 ns against 0.595 ns (A_BIST_BM[5] of u_ts1) | met, worst 0.555 ns against 0.595 ns (A_BIST_BM[25] of u_ms1) | runs sixth_signoff, third_flight |
+| Max capacitance | Liberty limits | met, worst 42.7 fF against 64 fF | met, worst 42.7 fF against 64 fF | runs sixth_signoff, third_flight |
+| Clock pin slew | 150 ps at the typical corner | 95 ps | 95 ps | runs sixth_signoff, third_flight |
+| Port register skew | 0.5 ns from the port registers' mean | 0.289 ns | 0.290 ns | runs sixth_signoff, third_flight |
+| Register clock skew | reported | 0.548 ns at the slow corner | 0.549 ns | runs sixth_signoff, third_flight |
+| Clock gate enables | setup >= 0 at the slow corner | +1.087 ns at clock tree synthesis | - | `scripts/gate_timing.tcl`, run seventh_route |
+| Instances moved by the ECO | at most 3% | - | 1 of 58,367 (241 added, 1 removed, 2 resized) | sign-off frozen check, run third_flight |
+| Hold buffers | < 8% of cell area | 2.59% | 2.97% | `scripts/hold_share.tcl`, runs sixth_signoff, third_flight |
+| Static IR drop | 3% per rail | 0.100% worst rail | 0.100% worst rail | runs sixth_signoff, third_flight |
+| DRC and LVS | clean | clean (kit deck without its extra rules); LVS clean | the same | runs sixth_signoff, third_flight |
+| Line and branch coverage | 90% | 95.8% and 95.8% | the same | sign-off coverage, run sixth_signoff |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | the same draw | sign-off mutants, default draw, run sixth_signoff |
 
 Closed: the specification, interface and arithmetic chapters, the reference
-model and word-length analysis, the RTL of every unit (frozen), the
-testbench (eleven runs, all passing, with mutants and coverage passing),
-the constraints of the three modes and of the flight stepping, and the flow
-from synthesis to GDS through `make`, with scan chains, port buffers, a
-planned buffer per SRAM bank on the test buses, a clock tree with repeaters
-on long branches and SRAM branches tapped beside their tap's driver, one
-incremental repair round on extracted parasitics that also buffers every
-net left near its slew or capacitance limit at its driver, and routing with
-no overflow, no router markers and no antenna violations. The flight ECO
-(`make flight`) adds 201 cells, resizes and moves none, and keeps ports,
-pins, outline, clock tree, logic and the TopMetal1 grid unchanged; the own
-grid comparison finds Metal5 unchanged too. The own scripts (scan shift,
-four-state reset, hold share, clock tree, and for the flight the grid
-comparison) pass on both databases. The hand-off views of both databases
-are built by `make handoff` and `make handoff-flight` and pass their check
-(run handoff). signoff/pending has no rows left and is removed.
+model and word-length analysis, the RTL of every unit (frozen at commit
+36af86e), the testbench (eleven runs, all passing, locked with its cases),
+the constraints of the three modes and of the flight stepping, and the
+flow from synthesis to GDS through `make`, with clock gating by register
+bank, scan chains, port buffers, a planned buffer per SRAM bank on the test
+buses, a clock tree with buf_4 leaves, repeaters on long branches and SRAM
+branches tapped ahead of every gate, one incremental repair round on
+extracted parasitics, a close stage that buffers the nets that the round's
+own route left near a limit, and routing with no overflow, no router
+markers and no antenna violations. The flight ECO (`make flight`) keeps
+ports, pins, outline, clock tree, logic and the TopMetal1 grid unchanged.
+The own scripts (scan shift through every chain, four-state reset, hold
+share, clock tree, clock gate timing, and for the flight the grid
+comparison) pass on both databases, and each database's own checks write
+to a folder of their own. The hand-off views of both databases are built
+by `make handoff` and `make handoff-flight`, with one SDC per mode and
+corner, and pass their check at the slow, typical and fast corners (run
+handoff). The power breakdown before and after is in runs
+power_breakdown_1_0 and power_breakdown_1_1.
 
-Open: nothing stands between either database and SIGNOFF PASS. What rests
-on estimates is listed in the integration chapter: the kit's SRAM models,
-extraction with nominal rules scaled by 1.12 and 0.88, a workload run
-without cell delays for power and static IR drop only, DRC without the
-kit's extra rules (left out at this size), and no chip-level timing
-against the port budgets. Hold keeps 42 ps over the base uncertainty
-rather than the 60 ps that the plan asked as flight headroom, because the
-second repair round after routing stopped with RSZ-0074 and was dropped
-(run fifth_route); the flight ECO made up the difference with 121 hold
-buffers. The cell count is 40% above the planned 32,000, because the
-word-length analysis needs 16-bit words and the multipliers map larger
-than the plan assumed. The own checks of both databases write under
-build/owncheck by the same file name, so `make signoff` with more than two
-jobs could let them overwrite each other's files (run release_1_0).
-Surviving mutants are listed in doc/verification.rst.
+Open: the release run from a clean checkout, above. No item stands in
+the sign-off's pending list. What rests on estimates is listed in the integration
+chapter: the kit's SRAM models, extraction with nominal rules scaled by
+1.12 and 0.88, a workload run without cell delays for power and static IR
+drop only, DRC without the kit's extra rules (left out at this size), and
+no chip-level timing against the port budgets. With ``test_mode`` as every
+gate's test enable, a stuck-at fault on a bank's load condition is not
+observable by scan (review finding P8). The close stage repeats about 40
+lines of the repair round's routing steps rather than sharing them, so that
+the repair round's inputs, and with them its database, stayed as built. The
+cell count is 30% above the planned 32,000, because the word-length
+analysis needs 16-bit words and the multipliers map larger than the plan
+assumed. Surviving mutants are listed in doc/verification.rst.
 
 ## Building and testing
 
@@ -105,14 +113,15 @@ The test command is `make ci`, which `.ci/run` calls: the sign-off
 command's lock, design, bench, coverage and mutant checks, and the flow through
 synthesis, floorplan, power grid, scan replacement, global and detailed
 placement, with the floorplan check and the early sign-off of the placed
-database. It took 15 minutes on 15 cores on a clean clone of commit
-78848b0 with an empty HOME.
+database. It took 12 minutes on 15 cores on a clean clone of commit
+1d219c9 with an empty HOME, beside the sign-off of run sixth_signoff.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the continuous-integration checks above |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `detail` | the flow through detailed placement, each stage into build/flow/ |
-| `make cts`, `route`, `eco`, `finish`, `views` | clock tree, routing, one incremental repair round on extracted parasitics, GDS and views |
+| `make cts`, `route`, `eco`, `close`, `finish`, `views` | clock tree, routing, one incremental repair round on extracted parasitics, the close stage for nets its route left near a limit, GDS and views |
+| `make gate-timing` | clock gate enable setup and port register latency on the clock tree database |
 | `make flight` | the flight-stepping ECO on the base routed database, into build/flight/ |
 | `make handoff`, `make handoff-flight` | hand-off views of the base and flight databases, into build/handoff/ |
 | `make image-final` | the layout picture of the routed database |
