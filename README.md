@@ -93,8 +93,12 @@ corner, and pass their check at the slow, typical and fast corners (run
 handoff). The power breakdown before and after is in runs
 power_breakdown_1_0 and power_breakdown_1_1.
 
-Open: the release run from a clean checkout, above. No item stands in
-the sign-off's pending list. What rests on estimates is listed in the integration
+Open: the release run from a clean checkout, above. No sign-off item is
+pending. signoff/pending holds one row of the project's own, which
+sign-off does not judge: the mutant that holds the normalizer's ``offset``
+high survives every bench run, and ``offset`` is now also the enable of a
+clock gate on 40 flip-flops, so that enable's extra loads are shown wrong
+by no test. The bench is locked for this release. What rests on estimates is listed in the integration
 chapter: the kit's SRAM models, extraction with nominal rules scaled by
 1.12 and 0.88, a workload run without cell delays for power and static IR
 drop only, DRC without the kit's extra rules (left out at this size), and
