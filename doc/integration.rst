@@ -5,10 +5,12 @@ fncc is placed in the chip as one routed hard block in IHP SG13G2. It holds
 its nine SRAMs inside an L-shaped outline, takes one supply pair (VDD, VSS)
 on TopMetal1 straps, and has 473 signal pins on Metal3 and Metal4 along its
 west and south edges and the two edges of its notch, which is left to the
-camera pre-processor. The figures below come from the routed database that
-``make finish`` built from commit 9819e5f (run sixth_route) and from the
-whole sign-off run fifth_signoff on it, which gave SIGNOFF PASS.
-Coordinates are in um from the block's southwest corner.
+camera pre-processor. The figures below are those of release 1.1. Its
+routed database was built by ``make`` from an empty build folder (run
+seventh_route), with the stages up to the route at commit 09569ae, the
+repair round at 3ea5c83 and the close stage and ``finish`` at 1d219c9. The
+whole sign-off run sixth_signoff on it gave SIGNOFF PASS. Coordinates are
+in um from the block's southwest corner.
 
 Outline and keep-outs
 ---------------------
@@ -22,19 +24,26 @@ ties and buffers that placement adds, so
 
     H = sqrt((g * cells + SRAMs) / (0.52 * 1.5))
 
-rounded up to a whole number of row pairs (2 x 3.78 um). With g = 1.18,
-805,318 um² of synthesized cells and 828,013 um² of SRAMs give 1,509.9 um,
-rounded up to 200 row pairs (1,512.00 um).
+rounded up to a whole number of row pairs (2 x 3.78 um). Release 1.0 set
+the outline this way at 200 row pairs (1,512.00 um), and the chip's
+floorplan holds it. ``flow/floorplan.tcl`` therefore keeps the released
+height and stops with an error only when the cells need a larger one. The
+clock gates of release 1.1 replace the flip-flops' recirculating
+multiplexers, and with g = 1.18 its 779,033 um² of synthesized cells and
+828,013 um² of SRAMs would give 1,496.69 um, rounded up to 198 row pairs
+(1,496.88 um). With the released outline, utilization after detailed
+placement is 0.8 point below the specified 52%, within its one-point
+tolerance.
 
-=========================== =========== =======================================
+=========================== =========== =============================================
 Figure                      Formula     Value
-=========================== =========== =======================================
+=========================== =========== =============================================
 width x height              2H x H      3,024.00 x 1,512.00 um
 notch, from (H, H/2)        H x H/2     1,512.00 x 756.00 um
 area of the L, of the box   1.5 H², 2H² 3.43 mm², 4.57 mm² (goal at most 4.62)
-utilization, detailed place             52.1%, 957,863 um² of cells (fourth_route)
-utilization, after route                53.9%, 1,020,513 um² of cells (fifth_signoff)
-=========================== =========== =======================================
+utilization, detailed place             51.2%, 926,382 um² of cells (seventh_route)
+utilization, after route                53.6%, 1,008,407 um² of cells (sixth_signoff)
+=========================== =========== =============================================
 
 Signals are routed on Metal2 to Metal5 and clocks on Metal3 to Metal5.
 Metal1 carries the cell rails, Metal5 also carries supply straps over the
@@ -92,19 +101,27 @@ block's mean arrival.
 =================================== ============ ============ ============
 Sinks                               slow         typical      fast
 =================================== ============ ============ ============
-clk_core, 7,011 registers, mean     2.478        1.554        1.046
-clk_core, latest port register      2.865        1.785        1.191
-clk_ctrl, 159 registers, mean       0.711        0.448        0.297
+clk_core, 7,011 registers, mean     2.699        1.693        1.137
+clk_core, latest port register      2.988        1.881        1.271
+clk_ctrl, 159 registers, mean       1.123        0.710        0.472
 =================================== ============ ============ ============
 
-Latencies are in ns, from run fifth_signoff in functional mode. Sign-off
-reports 0.660 ns of clock skew. The project's clock-tree check reads the
-``clk_core`` registers from 2.243 to 2.904 ns at the slow corner and 0.953
-to 1.223 ns at the fast corner, and the nine SRAM clock pins, which lead on
-purpose, from 1.828 to 2.659 ns and 0.756 to 1.091 ns. The tree has 18
-repeaters (``sg13g2_buf_8``, 400 um apart) on branches longer than 400 um,
-11 of them on the register tree and 7 on the SRAM branches, each of which
-is tapped beside its tap net's driver (run sixth_route).
+Latencies are in ns, from run sixth_signoff in functional mode. The latest
+port register is ``res_data[59]``, 0.289 ns after the mean at the slow
+corner against the 0.5 ns allowed, and sign-off reports 0.548 ns of clock
+skew. The project's clock-tree check on the same database reads the
+``clk_core`` registers from 2.451 to 3.000 ns at the slow corner and 1.021
+to 1.279 ns at the fast corner, and the nine SRAM clock pins, which lead on
+purpose, from 1.932 to 2.774 ns and 0.812 to 1.184 ns.
+
+The leaf buffers are ``sg13g2_buf_4``. Each of the 61 clock gates drives a
+subtree of its own, whose delay the tree builder counts when it balances
+the tree above. The tree has 30 repeaters (``sg13g2_buf_8``, 400 um apart)
+on branches longer than 400 um, 14 of them on the register tree and 16 on
+the SRAM branches. Each SRAM branch taps a net ahead of every clock gate,
+beside that net's driver. After routing, the close stage puts an
+``sg13g2_buf_4`` among the register clock pins of a branch that read over
+0.18 ns at the slow corner, which added two buffers (run seventh_route).
 
 Both resets are active low and may be asserted asynchronously in any
 cycle. ``rst_core_n`` is released through the two-flop ``reset_sync``
@@ -164,7 +181,8 @@ Scan and memory test
 Each of the 7,170 flip-flops is a scan flop (``sg13g2_sdfrbp*``) on one of
 eight chains, stitched in placement order after global placement, and the
 order is that of the delivered netlist. ``scan_en`` reaches every SCE pin
-through a buffer tree, and ``test_mode`` opens the two engine clock gates.
+through a buffer tree, and ``test_mode`` opens all 61 clock gates, the two
+of the engines and the 59 on register banks.
 Since no chain mixes the clocks, none needs a lock-up latch, and no chain
 ends on the first stage of a synchronizer.
 
@@ -177,14 +195,15 @@ Chains   Clock     Flops per chain
 ======== ========= ================
 
 The project's scan shift check shifted 100 bits through every chain of this
-database without error (run fifth_signoff). It covers shifting only. A full
-load takes 1,169 cycles, 46.8 us at 25 MHz.
+database without error, with every clock gate opened by ``test_mode`` (run
+sixth_signoff). It covers shifting only. A full load takes 1,169 cycles,
+46.8 us at 25 MHz.
 
 The ``bist_*`` ports form a registered test bus on ``clk_core`` from the
 chip's memory test controller to the BIST ports of all nine SRAMs, whose
 BIST clock pins share the net of their functional clock pins. Each bus bit
 that reaches more than one SRAM bank has one ``sg13g2_buf_4`` per bank at
-the centroid of that bank's pins (227 buffers, run sixth_route). Memory
+the centroid of that bank's pins (227 buffers, run seventh_route). Memory
 test runs at 120 MHz within the bus budgets above, with the protocol given
 in the Memory test section of the Interface chapter.
 
@@ -203,12 +222,12 @@ crossing, and the SRAMs through Metal5 straps. Note that the strap ends
 overhang the outline by 0.22 um, and 19 VSS strap ends by 0.63 um. A short
 VSS shape at x 8.2 runs only from y -0.63 to 8.19.
 
-In run fifth_signoff the static IR drop was 0.083% (0.994 mV) on VDD and
-0.083% (0.997 mV) on VSS, against the specification's 3% per rail, with
+In run sixth_signoff the static IR drop was 0.100% (1.20 mV) on VDD and
+0.069% (0.832 mV) on VSS, against the specification's 3% per rail, with
 ideal supplies at the TopMetal1 pins, and the chip's own drop adds to it.
 It rests on the testbench's workload at the typical corner (1.20 V, 25 C),
-78.4 mW, of which 23.6 mW is clock power, 8.4 mW the SRAMs and 0.017 mW
-leakage.
+63.96 mW against the goal of at most 70.5 mW, of which 16.2 mW is clock
+power, 8.4 mW the SRAMs and 0.017 mW leakage.
 
 Hand-off views
 --------------
@@ -216,8 +235,8 @@ Hand-off views
 ``make handoff`` writes the views of the base database (``build/flow``) into
 ``build/handoff/base/views`` and ``make handoff-flight`` those of the flight
 database (``build/flight``) into ``build/handoff/flight/views``. Both ran on
-the databases of runs sixth_route and second_flight, and the check below
-passed on both (run handoff).
+the release 1.1 databases of runs seventh_route and third_flight, and the
+check below passed on both.
 
 ============ ================================================ ===========================================
 View         Files                                            Content
@@ -237,10 +256,10 @@ budgets resolved to plain delays against the reference registers picked at
 that corner, so the file sources nothing and names no path of the build
 machine. The register nearest the mean clock arrival is a different one at
 each corner, and a file written at one corner moves the port budgets at the
-others (by 12.5 ps on the paths into the ``res_data`` registers of the base
-at the slow corner), so every corner has its own file. The files keep the
-driving cells, which the Liberty models leave out because the chip times its
-own drivers.
+others (by 12.5 ps on the paths into the ``res_data`` registers of the
+release 1.0 base at the slow corner), so every corner has its own file.
+The files keep the driving cells, which the Liberty models leave out
+because the chip times its own drivers.
 
 The Liberty models are written in functional mode only. Shift and memory
 test mode are timed in the chip with the netlist, the corner's SPEF and the
@@ -268,45 +287,50 @@ The flight constraints (``constraints/flight/``) read each base mode and add
 the limits below, and ``signoff/fncc_flight.toml`` signs off the ECO under
 the same locked limits.
 
-=============================== ==================== =====================
+=============================== ==================== ========================
 Item                            Base                 Flight
-=============================== ==================== =====================
+=============================== ==================== ========================
 hold uncertainty, both corners  40 ps                60 ps
 maximum transition, core nets   1.5 ns               1.0 ns
 instances moved, limit                               at most 3%
-instances moved, measured                            0 (201 added)
+instances moved, measured                            1 (241 added, 2 resized)
 hold buffers, limit             under 8%             under 8% of cell area
-hold buffers, measured          1.31% (817)          1.62% (1,010)
-setup slack, sign-off           +0.357 ns            +0.352 ns
-hold slack, sign-off            +0.042 ns            +0.077 ns
-=============================== ==================== =====================
+hold buffers, measured          2.59% (1,596)        2.97% (1,833)
+setup slack, sign-off           +0.229 ns            +0.300 ns
+hold slack, sign-off            +0.105 ns            +0.108 ns
+=============================== ==================== ========================
 
 The base flow repairs slew to 1.0 ns, and hold with 60 ps of margin at the
-clock tree and 0.10 ns after routing, to leave the ECO little to do. The
-measured figures come from runs fifth_signoff and second_flight, and the
-hold buffers from the hold share check.
+clock tree and 0.10 ns after routing and again in the close stage, to leave
+the ECO little to do. The measured figures come from runs sixth_signoff and
+third_flight, and the hold buffers from the hold share check.
 
 Estimates and open items
 ------------------------
 
-In run fifth_signoff setup passes by 0.357 ns (func and mbist, slow corner)
-and hold by 0.042 ns (func and mbist, fast corner); slew, capacitance and
-clock pin slew (83 ps at the typical corner) pass, and both databases give
-SIGNOFF PASS. These figures rest on estimates:
+In run sixth_signoff setup passes by 0.229 ns (func and mbist, slow
+corner) and hold by 0.105 ns (every mode, fast corner). Slew, capacitance
+and clock pin slew pass, with the worst pins at 0.552 ns against 0.595 ns
+(``A_BIST_BM[5]`` of ``u_ts1``, slow corner), 42.7 fF against 64 fF
+(``A_DOUT[34]`` of ``u_ts0``) and 95 ps at the typical corner
+(``u_transpose.write_target``). The flight database also gives SIGNOFF
+PASS (run third_flight). These figures rest on estimates:
 
 - SRAM timing is that of the kit's Liberty models, and the fast corner pairs
   the SRAM models at -55 C with the cell models at -40 C.
 - The SPEF views are the flow's extraction with the kit's nominal rules,
-  scaled by 1.12 and 0.88 at the slow and fast corners. It read +0.045 ns
-  of setup slack after the repair round (run sixth_route), against
-  sign-off's +0.357 ns.
+  scaled by 1.12 and 0.88 at the slow and fast corners. It read +0.012 ns
+  of setup slack after the repair round and +0.008 ns after the close stage
+  (run seventh_route), against sign-off's +0.229 ns.
 - Power comes from one testbench run without cell delays, and IR drop is
   static only. DRC ran without the kit's extra rules, and no chip-level
   timing has been run against these budgets.
 
-No item stands in the sign-off's pending list. The base keeps 42 ps of
-hold slack over its 40 ps uncertainty, less than the 60 ps of headroom
-that the plan set for the flight stepping, and the flight ECO adds the
-rest. The cell count (44,697) is 40% above the planned 32,000, and
-surviving mutants are listed in the Mutants section of the Verification
-chapter.
+No item stands in the sign-off's pending list. The base keeps 105 ps of
+hold slack over its 40 ps uncertainty, more than the 60 ps of headroom that
+the plan set for the flight stepping, because the close stage repairs hold
+in every mode with the repair round's 0.1 ns margin. The flight ECO still
+added 237 hold buffers for its 60 ps uncertainty (run third_flight), and
+why more paths needed one than in release 1.0 has not been traced. The
+cell count (41,510) is 30% above the planned 32,000, and surviving mutants
+are listed in the Mutants section of the Verification chapter.

@@ -387,7 +387,7 @@ the subtree's delay when it balances the tree above, so that gated and
 ungated registers see the same latency. The gate latches its enable while
 the clock is low, so the enable must settle before the clock reaches the
 gate, which is earlier than at the registers by the subtree's delay
-(0.6 to 0.8 ns at the slow corner for four to eight leaves). An enable
+(0.4 to 0.8 ns at the slow corner). An enable
 path therefore has about 7.67 - 1.05 * D - 0.2 ns at the slow corner for
 a subtree delay D, against 7.5 ns for the multiplexer select it replaces.
 The clock tree stage reports the worst enable slack at the slow corner
@@ -400,7 +400,8 @@ from the listed synchronizers.
 
 Removing the multiplexers frees about 25,000 um2 of cells. The outline of
 release 1.0 is kept, because the chip's floorplan holds it, and utilization
-of the L drops by about 0.7 point, within its one-point tolerance.
+of the L after detailed placement drops from 52.1% to 51.2%, within its
+one-point tolerance.
 
 A bank can lie spread over the die, and its subtree then has long
 branches. After routing, register clock pins over 0.18 ns at the slow

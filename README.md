@@ -27,8 +27,8 @@ of eight or more enable flip-flops (59 gates, 1,708 flip-flops, listed in
 the Clock gates chapter), the memory test entry registers load only in
 memory test, and the clock tree's leaf buffers are ``sg13g2_buf_4``. The
 RTL was opened once for the memory test registers (commit 36af86e) and is
-frozen there. The figures below come from commit 1d219c9, whose flow built both
-databases and whose sign-off configuration judged them.
+frozen there. The figures below come from commit 1d219c9, whose flow
+built both databases and whose sign-off configuration judged them.
 
 - Base: `make` built the routed database from an empty build folder (run
   seventh_route, at commits 09569ae to 1d219c9 with the same inputs to
@@ -85,9 +85,9 @@ own route left near a limit, and routing with no overflow, no router
 markers and no antenna violations. The flight ECO (`make flight`) keeps
 ports, pins, outline, clock tree, logic and the TopMetal1 grid unchanged.
 The own scripts (scan shift through every chain, four-state reset, hold
-share, clock tree, clock gate timing, and for the flight the grid
-comparison) pass on both databases, and each database's own checks write
-to a folder of their own. The hand-off views of both databases are built
+share, clock tree, and for the flight the grid comparison) pass on both
+databases, and each database's own checks write to a folder of their own.
+The clock gate timing script passes on the base's clock tree database. The hand-off views of both databases are built
 by `make handoff` and `make handoff-flight`, with one SDC per mode and
 corner, and pass their check at the slow, typical and fast corners (run
 handoff). The power breakdown before and after is in runs
@@ -98,8 +98,8 @@ pending. signoff/pending holds one row of the project's own, which
 sign-off does not judge: the mutant that holds the normalizer's ``offset``
 high survives every bench run, and ``offset`` is now also the enable of a
 clock gate on 40 flip-flops, so that enable's extra loads are shown wrong
-by no test. The bench is locked for this release. What rests on estimates is listed in the integration
-chapter: the kit's SRAM models, extraction with nominal rules scaled by
+by no test. The bench is locked for this release. What rests on
+estimates is listed in the integration chapter: the kit's SRAM models, extraction with nominal rules scaled by
 1.12 and 0.88, a workload run without cell delays for power and static IR
 drop only, DRC without the kit's extra rules (left out at this size), and
 no chip-level timing against the port budgets. With ``test_mode`` as every
