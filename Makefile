@@ -12,7 +12,7 @@ export FLOW_OUT := $(OUT)
 export FFT_WIDTH
 export TMPDIR := /tmp
 
-.PHONY: synth floorplan scan pdn place detail timing timing-detail check-floorplan gate-timing ci-flow early image image-final clean-flow
+.PHONY: synth floorplan scan pdn spares place detail timing timing-detail check-floorplan gate-timing ci-flow early image image-final clean-flow
 
 # A stage runs again when the content of its inputs changes. Each stamp is named
 # by a digest of its own scripts and the digest of the stage before it.
@@ -21,14 +21,15 @@ synth_digest := $(call digest,$(RTL) flow/synth.tcl flow/clock_gates.py flow/con
 floorplan_digest := $(call digest,flow/floorplan.tcl,$(synth_digest))
 scan_digest := $(call digest,flow/scan.tcl,$(floorplan_digest))
 pdn_digest := $(call digest,flow/pdn.tcl,$(scan_digest))
-place_digest := $(call digest,flow/place.tcl flow/scan_chains.tcl flow/wire.tcl $(SDC),$(pdn_digest))
+spares_digest := $(call digest,flow/spares.tcl,$(pdn_digest))
+place_digest := $(call digest,flow/place.tcl flow/scan_chains.tcl flow/wire.tcl $(SDC),$(spares_digest))
 detail_digest := $(call digest,flow/detail.tcl,$(place_digest))
 timing_digest := $(call digest,flow/report.tcl flow/wire.tcl $(SDC),$(place_digest))
 timing_detail_digest := $(call digest,flow/report.tcl flow/wire.tcl $(SDC),$(detail_digest))
 
 # a stamp without its output does not count
 $(if $(wildcard $(OUT)/synth.v),,$(shell rm -f $(STAMPS)/synth.*))
-$(foreach stage,floorplan scan pdn place detail,$(if $(wildcard $(OUT)/$(stage).odb),,$(shell rm -f $(STAMPS)/$(stage).*)))
+$(foreach stage,floorplan scan pdn spares place detail,$(if $(wildcard $(OUT)/$(stage).odb),,$(shell rm -f $(STAMPS)/$(stage).*)))
 
 run = mkdir -p $(STAMPS) $(OUT)/logs $(OUT)/reports && rm -f $(STAMPS)/$(1).* && \
 	{ $(2) > $(OUT)/logs/$(1).log 2>&1 || { tail -n 30 $(OUT)/logs/$(1).log; false; }; } && \
@@ -51,8 +52,13 @@ pdn: $(STAMPS)/pdn.$(pdn_digest)
 $(STAMPS)/pdn.$(pdn_digest): | $(STAMPS)/scan.$(scan_digest)
 	$(call run,pdn,$(OPENROAD) flow/pdn.tcl,$(pdn_digest))
 
+spares: $(STAMPS)/spares.$(spares_digest)
+$(STAMPS)/spares.$(spares_digest): | $(STAMPS)/pdn.$(pdn_digest)
+	$(call run,spares,$(OPENROAD) flow/spares.tcl,$(spares_digest))
+	grep -h "^spares:" $(OUT)/logs/spares.log
+
 place: $(STAMPS)/place.$(place_digest)
-$(STAMPS)/place.$(place_digest): | $(STAMPS)/pdn.$(pdn_digest)
+$(STAMPS)/place.$(place_digest): | $(STAMPS)/spares.$(spares_digest)
 	$(call run,place,$(OPENROAD) flow/place.tcl,$(place_digest))
 
 detail: $(STAMPS)/detail.$(detail_digest)
@@ -115,6 +121,7 @@ clean-flow:
 include flow/backend.mk
 include flow/flight.mk
 include flow/handoff.mk
+include flow/flight_b.mk
 
 # continuous integration: the function checks and the flow through placement
 # run side by side, then the early sign-off on the legalized database
@@ -137,11 +144,11 @@ ci-layout: ci-flow
 model:
 	python3 model/gen_cases.py
 
-# whole sign-off and the project's own checks on the base and the flight
-# database; make -k -j2 signoff runs the two sign-offs side by side and goes
-# on past a failing one
+# whole sign-off and the project's own checks on the base, the flight and
+# flight revision 2; make -k -j3 signoff runs the three sign-offs side by side
+# and goes on past a failing one
 .PHONY: signoff base-signoff own-checks
-signoff: base-signoff own-checks flight-signoff flight-own-checks
+signoff: base-signoff own-checks flight-signoff flight-own-checks flight-b-signoff flight-b-own-checks
 
 base-signoff: finish
 	signoff run signoff/fncc.toml -D out=$(OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -151,3 +158,4 @@ own-checks: finish
 	OWNCHECK_OUT=build/owncheck/base python3 scripts/reset_xcheck.py $(OUT)/final.odb
 	CHECK_DB=$(OUT)/final.odb $(OPENROAD) scripts/hold_share.tcl
 	OWNCHECK_OUT=build/owncheck/base CHECK_DB=$(OUT)/final.odb $(OPENROAD) scripts/clock_tree.tcl
+	SPARE_START=$(OUT)/spares.odb CHECK_DB=$(OUT)/final.odb $(OPENROAD) scripts/spares.tcl

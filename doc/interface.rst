@@ -202,6 +202,10 @@ Beat  Bits    Field
 For an empty or overflowed tile, every field after the flags, tile_y,
 tile_x and the region number is zero.
 
+Revision 2 of the flight part adds the flag frame in bit 55 of beat 0, and
+ID reads 0x464E4302. The base and the flight part of revision 1 keep bit 55
+at zero. See Revision 2 below.
+
 Region record, nine beats, sent after the tile record of a region's last
 tile:
 
@@ -352,3 +356,32 @@ until the template spectra are stored. A read of STATUS, ERROR or TILES
 during traffic returns a value at most 20 control cycles old. A
 reset of one domain during a register access or a crossing leaves the
 other domain's copy equal to a value that was written, never a mixture.
+
+Revision 2
+----------
+
+Revision 2 is made on the flight part by a change in metal only. It differs
+from revision 1 in the tile record and the ID register alone.
+
+========================== ============ ============
+Item                       Revision 1   Revision 2
+========================== ============ ============
+ID                         0x464E4301   0x464E4302
+tile record, beat 0, bit 55 always 0    frame
+========================== ============ ============
+
+Frame is 1 in the tile record of a tile whose map_last did not come on
+exactly its 128th beat, that is, of every tile whose beats set
+``ERROR.map_frame``, and 0 in every other tile record. The block still takes
+such a tile as 128 beats, so its map_last may be high on a beat of the
+following tile or missing from it, and each tile is judged on its own beats.
+
+A tile record with frame set is sent like that of an empty or overflowed
+tile. Every field after the flags, tile_y, tile_x and the region number is
+zero, no_fit_x and no_fit_y are 0, and empty and overflow keep their own
+meanings. The tile does not enter the region's list of peaks, so bit 55 of
+a peak entry in a region record is always 0. The region record still counts
+the tile in its tiles field.
+
+A core reset clears the flag of every tile in flight along with the tiles.
+

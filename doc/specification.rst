@@ -434,6 +434,78 @@ ECO is a script on the signed-off base database with its own sign-off
 configuration, which includes the same locked limits and adds its own
 targets.
 
+Spare cells
+-----------
+
+The base carries spare cells, so that a change found after the base layers
+are made can reach the flight part in metal only. A late change of this
+logic is of the size of a flag carried with each tile, a field cleared under
+a new condition or a register read back with a new value. That takes a few
+flip-flops and a few tens of gates, and each unit must find them close
+enough that a new connection stays short against the 8.333 ns cycle. The
+spares are therefore spread as clusters, each within about 150 um of every
+point of the standard-cell area, rather than gathered in one place.
+
+Each cluster occupies two stacked rows, 40.32 um wide, and contains:
+
+============================ ===== ======================================
+Cell                         Count Use
+============================ ===== ======================================
+``sg13g2_sdfrbpq_1``         2     flip-flop, the design's own scan flop
+``sg13g2_nand2_1``           2     logic
+``sg13g2_nor2_1``            2     logic
+``sg13g2_inv_1``             2     logic, inverter pairs for hold
+``sg13g2_xor2_1``            1     compare, conditional inversion
+``sg13g2_mux2_1``            2     select, load enables
+``sg13g2_a21o_1``            1     AND-OR, set and hold terms
+``sg13g2_buf_4``             1     long connection or output drive
+``sg13g2_dlygate4sd3_1``     1     hold delay
+``sg13g2_tielo``             1     ties every input of the cluster
+``sg13g2_tiehi``             1     constant 1 for a later change
+============================ ===== ======================================
+
+The clusters stand on a square grid of 200 um pitch, which leaves no point
+further than 141 um from a grid point. Each grid point moves to the nearest
+spot where both rows run clear of SRAMs, row halos, blockages and other
+clusters, and points with no such spot within 100 um are dropped. A cluster
+is then added at the row point furthest from every cluster until none lies
+beyond 150 um. The placer spreads logic at close to one density over every
+row outside the blockages, so an even spread of clusters over those rows
+follows the logic's density, and the SRAM areas and blocked channels get
+none. The plan was made before any change was known, and no cluster is
+placed for one.
+
+At the release 1.1 outline this gives 84 clusters (82 from the grid), 1,344
+cells and 168 flip-flops, 23,166 um² or 2.4% of the cell area. Utilization
+at detailed placement rises from 51.2% to 51.8%.
+
+The spares are created after the power grid and before global placement,
+placed FIRM, and every input is tied to the cluster's ``sg13g2_tielo``.
+Outputs are left open. Gates, tie cells and the tie nets carry dont_touch,
+so that repair, the tree builder and the flight ECO never take or resize
+them. The flip-flops carry no dont_touch, because the tree builder stops on a
+dont_touch flip-flop. Their clock, data, scan and reset pins are tied low,
+so each one is held in reset with its output at 0, is on no clock net and
+is left out of the scan chains. Names start with ``spare_``, then the cluster
+number and the cell kind (``spare_12_mux21``), and the tie nets are
+``spare_12_lo`` and ``spare_12_hi``.
+
+A flip-flop is joined to the clock only by the change that takes it. The ECO
+connects its clock pin to the nearest leaf net of its domain, its reset to
+the domain's reset net and its scan pins into the nearest chain, in metal.
+The leaf then carries one more clock pin (2.9 fF at the typical corner), and
+the new flip-flop's clock arrival is that leaf's, which the ECO times. Kept
+on the tree from the start, the 168 flip-flops would have added 0.49 pF of
+clock pin load, about 0.09 mW at 120 MHz before their own internal power,
+their leaf buffers and wire, and 21 more leaves for the builder to balance.
+The cost of joining later is that a metal-only ECO changes the tree's sinks,
+so its frozen comparison holds the tree's cells and places through the base
+layers instead of the clock tree as a whole.
+
+``scripts/spares.tcl`` lists the spares of any database by kind and quarter,
+free or used, and fails if a spare of the start database has moved, been
+resized or is missing.
+
 RTL freeze
 ----------
 

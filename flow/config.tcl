@@ -44,6 +44,10 @@ set grid_layers {Metal5 TopMetal1}
 # scan
 set scan_masters {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
 
+# spare cells
+set spare_pitch 200.0
+set spare_reach 150.0
+
 # placement
 set place_density 0.70
 set max_slew_ns 1.0

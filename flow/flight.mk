@@ -32,3 +32,4 @@ flight-own-checks: flight
 	CHECK_DB=$(FLIGHT_OUT)/final.odb $(OPENROAD) scripts/hold_share.tcl
 	OWNCHECK_OUT=build/owncheck/flight CHECK_DB=$(FLIGHT_OUT)/final.odb $(OPENROAD) scripts/clock_tree.tcl
 	GRID_START=$(FLIGHT_BASE)/final.odb CHECK_DB=$(FLIGHT_OUT)/final.odb $(OPENROAD) scripts/grid_compare.tcl
+	SPARE_START=$(FLIGHT_BASE)/final.odb CHECK_DB=$(FLIGHT_OUT)/final.odb $(OPENROAD) scripts/spares.tcl

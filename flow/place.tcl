@@ -2,7 +2,7 @@ source flow/config.tcl
 set out $::env(FLOW_OUT)
 set_thread_count $threads
 
-read_db $out/pdn.odb
+read_db $out/spares.odb
 foreach lib $slow_libs {
     read_liberty $lib
 }

@@ -59,8 +59,9 @@ proc takes_other_clock {inst port} {
 
 set strip [expr {60 * [$block getDbUnitsPerMicron]}]
 set domains [dict create]
+# spare flops join a chain only when an ECO takes them
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $scan_masters} {
+    if {[[$inst getMaster] getName] ni $scan_masters || [string match spare_* [$inst getName]]} {
         continue
     }
     set port [clock_port [[$inst findITerm CLK] getNet]]

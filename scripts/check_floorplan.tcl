@@ -609,11 +609,44 @@ proc clock_port {net} {
     return ""
 }
 
+# free spares
+# A spare flop whose clock is still tied stays out of the chains. Its output
+# must then load nothing, and every input of a free spare is tied.
+proc tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [$net getFirstOutput]
+    return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}}]
+}
+set problems {}
+set free_flops {}
+set spare_count 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+        continue
+    }
+    incr spare_count
+    if {[$inst findITerm CLK] ne "NULL" && [tied [$inst findITerm CLK]]} {
+        lappend free_flops $inst
+        set output [[$inst findITerm Q] getNet]
+        if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+            lappend problems "[$inst getName] has a tied clock and drives logic"
+        }
+    }
+}
+if {$spare_count == 0} {
+    lappend problems "no spare cells"
+}
+puts "spares: $spare_count cells, [llength $free_flops] flops free"
+verdict spares $problems
+
 set problems {}
 set flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_s?df} $master]} {
+    if {[regexp {^sg13g2_s?df} $master] && $inst ni $free_flops} {
         if {$master ni $scan_masters} {
             lappend problems "[$inst getName] is a $master, not a scan flop"
             continue

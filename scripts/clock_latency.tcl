@@ -364,7 +364,7 @@ puts ""
 
 # histogram
 puts "latency histogram, slow corner"
-puts [format "%-12s %6s%s" "bin (ns)" all [join [lmap subtree $subtrees {format %10s $subtree}] ""]]
+puts [format "%-12s %6s%s" "bin (ns)" all [join [lmap subtree $subtrees {format " %*s" [expr {max(9, [string length $subtree])}] $subtree}] ""]]
 set bin_low [expr {floor($latency($earliest) * 10) / 10.0}]
 for {set bin $bin_low} {$bin < $latency($latest)} {set bin [expr {$bin + 0.1}]} {
     set total 0
@@ -378,7 +378,7 @@ for {set bin $bin_low} {$bin < $latency($latest)} {set bin [expr {$bin + 0.1}]} 
             }
         }
         incr total $count
-        append line [format %10d $count]
+        append line [format " %*d" [expr {max(9, [string length $subtree])}] $count]
     }
     puts [format "%.1f to %.1f   %6d%s" $bin [expr {$bin + 0.1}] $total $line]
 }
@@ -531,10 +531,21 @@ proc clean {register} {
     }
     return 1
 }
+# A gate subtree of a few registers can have none free of a cause. Its
+# offset is then taken over all its registers, and the line says so.
 foreach subtree $subtrees {
-    set clean_median($subtree) [median [lmap register $registers {
+    set clean_latencies [lmap register $registers {
         expr {$subtree_of($register) eq $subtree && [clean $register] ? $latency($register) : [continue]}
-    }]]
+    }]
+    if {[llength $clean_latencies] == 0 && $subtree ne "ungated"} {
+        set clean_latencies [lmap register $registers {
+            expr {$subtree_of($register) eq $subtree ? $latency($register) : [continue]}
+        }]
+        puts "subtree $subtree: no register free of a cause, offset taken over all [llength $clean_latencies]"
+    }
+    if {[llength $clean_latencies]} {
+        set clean_median($subtree) [median $clean_latencies]
+    }
 }
 if {![info exists clean_median(ungated)]} {
     fail "no ungated register without a cause on its path"
