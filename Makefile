@@ -129,12 +129,16 @@ SIGNOFF_JOBS ?= 6
 # --release for the release run, --record to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci ci-function ci-layout
+.PHONY: ci ci-function ci-layout ci-rev2
 
-ci: ci-function ci-layout
+ci: ci-function ci-layout ci-rev2
 
 ci-function:
 	signoff run signoff/fncc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+
+# the patched copy of flight revision 2
+ci-rev2: rev2-src
+	signoff run signoff/fncc_flight_b.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci-rev2
 
 ci-layout: ci-flow
 	signoff run $(EARLY_CONFIG) --early $(OUT)/detail.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci-early

@@ -284,7 +284,11 @@ negative-digit term of the column engine's      negative zero, whose inverted ro
 ``sums_addr`` of the normalizer loaded in       The column engine delivers bins ``2m`` and ``2m+1`` in
 every cycle                                     consecutive steps, with equal bits 3:0 and the same
                                                 transform, so the address loaded after an offset is the
-                                                offset's own.
+                                                offset's own. The same enable also drives the clock
+                                                gate of ``sums_s1``, ``sums_s2`` and ``sums_addr``.
+                                                With that gate held open for all three, on a copy of
+                                                the RTL, the workload, one_tile and crossing runs
+                                                fail with 12 errors each.
 ``overflow_event`` held low                     No input makes a tile record overflowed.
 ``best_key`` also loaded when ``pick_first``    No key of the previous tile is still in the picker's
 arrives                                         stream when a tile's first offset arrives, and the

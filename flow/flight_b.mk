@@ -66,3 +66,8 @@ flight-b-own-checks: flight-b
 # spares by kind and quarter on any database: make spares-report CHECK_DB=...
 spares-report:
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/spares.tcl
+
+# hand-off views of revision 2 from its own folder come after its ECO
+ifeq ($(HANDOFF_FLIGHT_B),$(FLIGHT_B_OUT))
+handoff-flight_b-slow handoff-flight_b-gds: | flight-b
+endif

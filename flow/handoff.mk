@@ -1,11 +1,14 @@
 HANDOFF_BASE ?= $(OUT)
 HANDOFF_FLIGHT ?= build/flight
+HANDOFF_FLIGHT_B ?= build/flight_b
 HANDOFF_OUT ?= build/handoff
 
 handoff_db_base = $(HANDOFF_BASE)
 handoff_db_flight = $(HANDOFF_FLIGHT)
+handoff_db_flight_b = $(HANDOFF_FLIGHT_B)
 handoff_constraints_base = constraints
 handoff_constraints_flight = constraints/flight
+handoff_constraints_flight_b = constraints/flight
 
 # The written constraints depend on the helper that the environment file
 # sources, so a new release of it writes them again.
@@ -58,11 +61,12 @@ handoff-$(1)-check: handoff-$(1)-fast handoff-$(1)-gds
 	grep -h "^PASS\|^FAIL\|^handoff_check" $(HANDOFF_OUT)/$(1)/logs/check.log
 endef
 
-$(foreach name,base flight,$(eval $(call handoff_rules,$(name))))
+$(foreach name,base flight flight_b,$(eval $(call handoff_rules,$(name))))
 
-.PHONY: handoff handoff-flight
+.PHONY: handoff handoff-flight handoff-flight-b
 handoff: handoff-base-check
 handoff-flight: handoff-flight-check
+handoff-flight-b: handoff-flight_b-check
 
 # the base from the flow's own folder comes after its finish stage
 ifeq ($(HANDOFF_BASE),$(OUT))
