@@ -115,3 +115,71 @@ P8      low      With ``test_mode`` as the test enable, every  None: capture mus
 P9      low      The plan cited a Clock gates chapter that it  The chapter is written from the synthesis    The Clock gates chapter
                  did not contain.                              report by scripts/gate_chapter.py.
 ======= ======== ============================================ ============================================ ==========================================
+
+Release 1.2 adds spare cells to the base and a metal-only revision 2 of the
+flight part. Its plan (the Spare cells section of the specification and the
+Revision 2 section of the interface chapter) was reviewed the same way,
+against the requirements and the plan alone, while the base with its spares
+was being rebuilt and before revision 2 was built. SP1 to SP9 concern the spares and RV1 to RV8
+the revision 2 interface.
+
+======= ======== ============================================ ============================================ ==========================================
+Finding Severity Failing case                                 Fix                                          Covered by
+======= ======== ============================================ ============================================ ==========================================
+SP1     high     A used spare flop on the nearest clock leaf  The ECO takes a leaf of the subtree that     Equivalence of revision 2 against the
+                 can sit under a gate whose enable is not its clocks the register bank the flop joins      patched RTL, sign-off fanout, clock pin
+                 own, on a leaf already at the fanout limit   (same gate, same enable), the nearest with   slew and port register skew, run
+                 of 8, on an SRAM branch, or away from its    fewer than eight sinks. res_data[55] joins   flight_rev2
+                 port group, as the new res_data[55] register the res_data leaves.
+                 would.
+SP2     medium   Free spare flops have a tied clock, so       Timing lists their 168 clock pins as         make timing and the early sign-off in CI,
+                 timing could list their pins as              unclocked, not as unconstrained endpoints,   run eighth_route
+                 unconstrained and stop the flow's checks.    and the placement reports pass.
+SP3     medium   The plan put every flip-flop on a chain, so  Every functional flip-flop and every used    Floorplan check (spares), scan shift
+                 free spares break the chain check, and a     spare is on a chain. A used spare joins the  through every chain on revision 2, run
+                 used one could join a chain of the other     chain of the nearest flip-flop on its own    flight_rev2
+                 domain.                                      leaf, ahead of it, so no chain ends
+                                                              differently.
+SP4     medium   The 40 um channels between SRAM ends are     The standard-cell area is defined as the     Spare stage reach report (142.9 um), run
+                 about 190 um long and take no cluster, so    rows outside the blockages, which those      eighth_route
+                 points in them lie beyond 150 um, and the    channels carry. The grid starts 100 um from
+                 grid origin was not given.                   the core's corner.
+SP5     medium   A metal-only change can add no antenna       None in this release. The ECO reports        Sign-off antenna check, run flight_rev2
+                 diode, and the clusters hold none.           antenna violations on the touched nets and
+                                                              the sign-off antenna check judges them.
+SP6     medium   The plan gave no flow or check for a metal-  make flight-b with its own sign-off          Sign-off frozen check and goals, run
+                 only change.                                 configuration, frozen base layers and goals  flight_rev2
+                                                              of no cell added, removed, moved or resized
+                                                              (Integration chapter).
+SP7     medium   A change that carries a flag from the tile   Clusters lie about 200 um apart, so several  Spares used and connection lengths, run
+                 loader to the result port needs flops and    are within reach of each unit. Revision 2    flight_rev2
+                 MUX2 cells at several units, more than one   took 5 flops and 32 gates from clusters near
+                 cluster holds.                               each unit.
+SP8     low      Utilization, not the hold buffer share,      The flight ECO adds about 0.2 points of      Floorplan check, runs eighth_route and
+                 bounds what the flight ECO may add: 51.8%    cells. No limit is added.                    fourth_flight
+                 with spares leaves 1.2 points below 53%.
+SP9     low      The plan's reason for leaving spare flops    The text gives the tree builder as the only  Specification, Spare cells
+                 without dont_touch did not apply to a tied   reason and says that the flops' internal
+                 clock, and its clock cost left out the       power comes on top of the 0.09 mW.
+                 flops' internal power.
+RV1     medium   One missing or extra beat shifts every later The interface says that the beat count       Interface chapter; test=frame
+                 tile of the region, and the text did not say restarts only at core reset and in memory
+                 that the count ignores map_last.             test.
+RV2     medium   Revision 2 also changes region records,      Stated in the Revision 2 section.            test=frame
+                 whose list drops a misframed tile, not only
+                 the tile record and ID.
+RV3     medium   Frame was defined through ERROR.map_frame,   Frame is defined per beat as the OR of       test=frame
+                 which can be lost in a control reset or      map_last XOR beat 127 over the tile.
+                 already set.
+RV4     low      map_last on beats 60 and 127 could read as   Covered by the per-beat definition of RV3.   test=frame
+                 framed.
+RV5     medium   The outcome of an event arriving with a      The event sets the bit (the register's       Interface chapter; no run tests it
+                 clearing write of ERROR was not given.       update ORs events in after the clear).
+RV6     low      Memory test in mid-tile and records already  Memory test abandons the tile and its flag;  Interface chapter
+                 queued were not covered for frame.           a queued record keeps its bit.
+RV7     low      no_fit of empty and overflowed tiles had no  Stated as 0 for empty, overflowed and        Exact record compare in every bench run
+                 stated value.                                misframed tiles.
+RV8     low      When TILES counts a tile and when it clears  None: revision 2 does not change TILES,      None
+                 is not stated.                               which counts accepted tiles of the current
+                                                              region.
+======= ======== ============================================ ============================================ ==========================================

@@ -305,6 +305,51 @@ clock tree and 0.10 ns after routing and again in the close stage, to leave
 the ECO little to do. The measured figures come from runs sixth_signoff and
 third_flight, and the hold buffers from the hold share check.
 
+Spare cells and flight revision 2
+---------------------------------
+
+The base carries 84 clusters of spare cells (1,344 cells, 168 of them scan
+flip-flops), spread so that every point of the standard-cell area lies
+within 143 um of one. The Spare cells section of the specification gives
+their mix and placement. They are part of the base layers of both
+steppings, and the flight ECO takes none of them.
+
+Flight revision 2 adds the tile record's frame flag and ID 0x464E4302 (see
+the Revision 2 section of the interface chapter) as a change in metal only
+on the flight database. ``make flight-b`` builds it in ``build/flight_b``:
+
+1. ``make rev2-src`` copies the RTL, bench, model and cases into
+   ``build/rev2/src`` and applies ``eco/rev2_rtl.patch`` and
+   ``eco/rev2_bench.patch``. ``make rev2-synth`` synthesizes the patched RTL
+   with the flow's own synthesis script into ``build/rev2/synth.v``.
+2. ``scripts/logic_diff.py`` compares the fan-in of every register and
+   output port of the two synthesized netlists and writes
+   ``build/flight_b/reports/logic_diff.txt``. It lists added registers and
+   registers whose fan-in changed. A changed constant inside an unchanged
+   fan-in, such as the ID, is not seen there and comes from the patch.
+3. ``flow/flight_b.tcl`` holds the change as a recipe of spare cells, each
+   with the nets it connects, found by register and port names. It takes
+   the nearest free spare of each kind, ties a new flip-flop's clock and
+   reset to those of a register of the same bank, stitches it into the
+   chain of the nearest flip-flop on the same clock net, and adds delay
+   spares where a new path is short of hold. Only the touched nets are
+   routed again, and no cell is added, removed, moved or resized.
+
+``signoff/fncc_flight_b.toml`` signs off revision 2 against the flight
+database as its frozen start (base layers, ports, pins, pin order and
+outline kept), with equivalence against the resynthesized patched netlist
+and the bench, coverage and mutants of the patched copy. ``make
+handoff-flight-b`` writes its views into ``build/handoff/flight_b/views``.
+
+A later metal-only change follows the same steps. The patch goes into
+``eco/`` beside the revision 2 patches, and its recipe into a stage script
+like ``flow/flight_b.tcl`` on the latest routed database.
+``scripts/spares.tcl`` (``make spares-report CHECK_DB=...``) lists the free
+spares of that database by kind and quarter, and the recipe must fit what
+is left near the logic it changes. Spare flip-flops join the clock tree
+only through such a change, so each one adds a clock pin to an existing
+leaf and its clock arrival must be timed there.
+
 Estimates and open items
 ------------------------
 

@@ -257,7 +257,8 @@ STATUS: ``tpl_valid`` (bit 0), ``region_active`` (bit 1), ``busy``
 configuration word has reached the core since the last reset of either
 domain), ``bist`` (bit 4, memory test mode).
 
-ERROR, each bit set by its event and cleared by writing 1: ``tpl_refused``
+ERROR, each bit set by its event and cleared by writing 1 (an event that
+arrives with the clearing write sets the bit): ``tpl_refused``
 (bit 0), ``map_frame`` (bit 1), ``tpl_frame`` (bit 2), ``overflow`` (bit 3,
 a tile record was flagged overflowed).
 
@@ -361,7 +362,8 @@ Revision 2
 ----------
 
 Revision 2 is made on the flight part by a change in metal only. It differs
-from revision 1 in the tile record and the ID register alone.
+from revision 1 in the tile record, in the list of peaks that region records
+carry, and in the ID register.
 
 ========================== ============ ============
 Item                       Revision 1   Revision 2
@@ -370,18 +372,23 @@ ID                         0x464E4301   0x464E4302
 tile record, beat 0, bit 55 always 0    frame
 ========================== ============ ============
 
-Frame is 1 in the tile record of a tile whose map_last did not come on
-exactly its 128th beat, that is, of every tile whose beats set
-``ERROR.map_frame``, and 0 in every other tile record. The block still takes
-such a tile as 128 beats, so its map_last may be high on a beat of the
-following tile or missing from it, and each tile is judged on its own beats.
+Frame is the OR over the tile's beats 0 to 127 of (map_last XOR this is
+beat 127). It is 1 when map_last is low on the 128th beat or high on any
+other beat of the tile, and 0 otherwise. The same per-beat event sets
+``ERROR.map_frame``, whether or not a record follows. The beat count
+restarts only at core reset and in memory test, never on map_last, so a
+source that sends a tile one beat short or long shifts every later tile of
+the region by that beat, and those tiles are misframed too. Each tile is
+judged on its own 128 beats.
 
 A tile record with frame set is sent like that of an empty or overflowed
 tile. Every field after the flags, tile_y, tile_x and the region number is
-zero, no_fit_x and no_fit_y are 0, and empty and overflow keep their own
-meanings. The tile does not enter the region's list of peaks, so bit 55 of
+zero, no_fit_x and no_fit_y are 0 (as for an empty or overflowed tile in
+both revisions), and empty and overflow keep their own meanings. The tile does not enter the region's list of peaks, so bit 55 of
 a peak entry in a region record is always 0. The region record still counts
 the tile in its tiles field.
 
-A core reset clears the flag of every tile in flight along with the tiles.
+A core reset clears the flag of every tile in flight along with the tiles,
+and so does memory test, which abandons them. A record already waiting in
+the result queue keeps its frame bit and is sent whole.
 

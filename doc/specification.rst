@@ -209,7 +209,7 @@ shift fncc_shift.sdc                   test_mode 1, scan_en 1             both 2
 mbist fncc_mbist.sdc                   bist_en 1, test_mode 0, scan_en 0  core 120, control 50 MHz
 ===== ================================ ================================== ===================
 
-Every flip-flop is on one of eight scan chains. No chain mixes the two clock
+Every functional flip-flop is on one of eight scan chains, and so is every spare flip-flop that a change has taken. No chain mixes the two clock
 domains or ends on a synchronizer's first stage. Each engine has its own
 clock gate (``sg13g2_slgcp_1``, test enable from ``test_mode``), open only
 while the engine advances.
@@ -464,16 +464,19 @@ Cell                         Count Use
 ``sg13g2_tiehi``             1     constant 1 for a later change
 ============================ ===== ======================================
 
-The clusters stand on a square grid of 200 um pitch, which leaves no point
-further than 141 um from a grid point. Each grid point moves to the nearest
-spot where both rows run clear of SRAMs, row halos, blockages and other
-clusters, and points with no such spot within 100 um are dropped. A cluster
-is then added at the row point furthest from every cluster until none lies
-beyond 150 um. The placer spreads logic at close to one density over every
-row outside the blockages, so an even spread of clusters over those rows
-follows the logic's density, and the SRAM areas and blocked channels get
-none. The plan was made before any change was known, and no cluster is
-placed for one.
+The standard-cell area is every row outside the blockages, so the 40 um
+channels between SRAM ends, which carry soft blockages and only repair
+buffers, are not part of it, while the transpose pin channel is. The
+clusters stand on a square grid of 200 um pitch that starts 100 um from the
+core's lower left corner, which leaves no point further than 141 um from a
+grid point. Each grid point moves to the nearest spot where both rows run
+clear of SRAMs, row halos, blockages and other clusters, and points with no
+such spot within 100 um are dropped. Row points are then sampled every
+10 um, and a cluster is added at the sample furthest from every cluster
+until none lies beyond 150 um. The placer spreads logic at one target
+density over those rows, so an even spread of clusters over them follows
+the logic, and the SRAM areas and blocked channels get none. The plan was
+made before any change was known, and no cluster is placed for one.
 
 At the release 1.1 outline this gives 84 clusters (82 from the grid), 1,344
 cells and 168 flip-flops, 23,166 um² or 2.4% of the cell area. Utilization
@@ -483,18 +486,24 @@ The spares are created after the power grid and before global placement,
 placed FIRM, and every input is tied to the cluster's ``sg13g2_tielo``.
 Outputs are left open. Gates, tie cells and the tie nets carry dont_touch,
 so that repair, the tree builder and the flight ECO never take or resize
-them. The flip-flops carry no dont_touch, because the tree builder stops on a
-dont_touch flip-flop. Their clock, data, scan and reset pins are tied low,
-so each one is held in reset with its output at 0, is on no clock net and
-is left out of the scan chains. Names start with ``spare_``, then the cluster
+them. The flip-flops are left without dont_touch, which OpenROAD's tree
+builder is known to stop on. Their clock, data, scan and reset pins are
+tied low, so each one is held in reset with its output at 0, is on no
+clock net, has no timed path that repair could work on, and is left out of
+the scan chains. Timing reports list their 168 clock pins as unclocked. Names start with ``spare_``, then the cluster
 number and the cell kind (``spare_12_mux21``), and the tie nets are
 ``spare_12_lo`` and ``spare_12_hi``.
 
 A flip-flop is joined to the clock only by the change that takes it. The ECO
-connects its clock pin to the nearest leaf net of its domain, its reset to
-the domain's reset net and its scan pins into the nearest chain, in metal.
-The leaf then carries one more clock pin (2.9 fF at the typical corner), and
-the new flip-flop's clock arrival is that leaf's, which the ECO times. Kept
+connects its clock pin to a leaf of the subtree that clocks the register
+bank it joins, under the same clock gate, so that its load enable is the
+bank's. Of those leaves it takes the nearest with fewer than eight sinks,
+the kit's fanout limit to which the tree was built, so no SRAM branch is
+used. Reset and scan pins are joined to the bank's reset net and into the
+chain of the nearest flip-flop on the same leaf, in metal. The leaf then
+carries one more clock pin (2.9 fF at the typical corner) and its wire, and
+the new flip-flop's clock arrival is that leaf's, which the ECO and
+sign-off time with the leaf's other sinks. Kept
 on the tree from the start, the 168 flip-flops would have added 0.49 pF of
 clock pin load, about 0.09 mW at 120 MHz before their own internal power,
 their leaf buffers and wire, and 21 more leaves for the builder to balance.

@@ -33,7 +33,7 @@ $(REV2)/stamps/rev2-synth.$(rev2_synth_digest): | $(REV2)/stamps/rev2-src.$(rev2
 
 # metal-only ECO on the flight routed database
 FLIGHT_B_OUT ?= build/flight_b
-flight_b_digest := $(call digest,flow/flight_b.tcl flow/eco_lib.tcl flow/repair_setup.tcl flow/wire.tcl flow/config.tcl \
+flight_b_digest := $(call digest,flow/flight_b.tcl flow/eco_lib.tcl flow/droute.tcl flow/repair_setup.tcl flow/wire.tcl flow/config.tcl \
 	scripts/logic_diff.py $(FLIGHT_SDC) $(SDC),$(flight_digest) $(rev2_synth_digest))
 
 $(if $(wildcard $(FLIGHT_B_OUT)/final.gds),,$(shell rm -f $(FLIGHT_B_OUT)/stamps/flight-b.*))

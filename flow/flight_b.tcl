@@ -15,6 +15,7 @@ read_db $base/final.odb
 set ::clock_tree_built 1
 source flow/repair_setup.tcl
 source flow/eco_lib.tcl
+source flow/droute.tcl
 
 # objects by name
 # Registers keep their RTL names with a suffix from synthesis, and bus bits
@@ -340,10 +341,71 @@ dict for {cell inst} $taken {
     $inst setDoNotTouch 0
     net_of $cell $cell
 }
+# Clock leaves
+# A new flop takes a leaf of the same subtree as its bank's register, so its
+# gate and enable are the same. Of those leaves it takes the nearest with
+# fewer than eight sinks, the kit's fanout limit, to which the tree was
+# built.
+proc clock_source {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+proc clock_leaf {reference inst} {
+    global block scan_masters
+    set source [clock_source $reference]
+    lassign [centre $inst] x y
+    set best ""
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" && $net ne $reference} {
+            continue
+        }
+        set sinks 0
+        set flops 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr sinks
+                if {[[[$iterm getInst] getMaster] getName] in $scan_masters} {
+                    incr flops
+                }
+            }
+        }
+        if {$flops == 0 || $sinks >= 8 || [clock_source $net] ne $source} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        lassign [centre [$driver getInst]] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no leaf with room under [$reference getName]"
+    }
+    return $best
+}
+
 dict for {cell pins} $sources {
     set inst [dict get $taken $cell]
     dict for {pin source} $pins {
         set net [net_of $cell $source]
+        if {$pin eq "CLK"} {
+            set net [clock_leaf $net $inst]
+        }
         set iterm [$inst findITerm $pin]
         [$iterm getNet] setDoNotTouch 0
         $net setDoNotTouch 0
@@ -422,15 +484,94 @@ dict for {cell inst} $taken {
     lappend chain_flops $inst
     puts "flight_b: $cell shifts ahead of [$next getName]"
 }
+
+# Hold on the new paths
+# New nets are estimated from placement and the rest keep the flight's
+# extraction. Each new or moved endpoint short of 0.1 ns over the 60 ps
+# uncertainty in functional or shift mode gets the nearest free delay spare
+# ahead of it, at most three rounds. The new flops' clocks come from leaves
+# that were balanced without them, such as the result queue's gated leaf a
+# gate stage later than the picker's.
+proc new_endpoints {} {
+    global taken targets
+    set pins {}
+    dict for {cell inst} $taken {
+        if {[[$inst getMaster] isSequential]} {
+            lappend pins [$inst findITerm D] [$inst findITerm SCD]
+        }
+    }
+    dict for {cell iterms} $targets {
+        lappend pins {*}$iterms
+    }
+    foreach inst [dict values $taken] {
+        if {[[$inst getMaster] isSequential]} {
+            foreach load [[[$inst findITerm Q] getNet] getITerms] {
+                if {[[$load getMTerm] getName] eq "SCD"} {
+                    lappend pins $load
+                }
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+proc sta_pin {iterm} {
+    return [get_pins [get_full_name [sta::dbInst_to_sta [$iterm getInst]]]/[[$iterm getMTerm] getName]]
+}
+set hold_margin 0.1
+set delays 0
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    read_spef -corner slow $base/final_slow.spef
+    read_spef -corner fast $base/final_fast.spef
+    set short [dict create]
+    foreach mode {func shift} {
+        read_sdc constraints/flight/fncc_$mode.sdc
+        set_propagated_clock [all_clocks]
+        foreach iterm [new_endpoints] {
+            set slack [get_property [sta_pin $iterm] slack_min]
+            if {$slack < $hold_margin} {
+                dict set short $iterm $slack
+            }
+        }
+    }
+    read_sdc constraints/flight/fncc_func.sdc
+    if {[dict size $short] == 0} {
+        break
+    }
+    dict for {iterm slack} $short {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        lassign [centre $inst] x y
+        set delay [take_spare sg13g2_dlygate4sd3_1 $x $y]
+        $delay setDoNotTouch 0
+        set net [$iterm getNet]
+        set output [odb::dbNet_create $block "eco_hold_[incr delays]"]
+        set input [$delay findITerm A]
+        [$input getNet] setDoNotTouch 0
+        $input disconnect
+        $input connect $net
+        [$delay findITerm X] connect $output
+        $iterm disconnect
+        $iterm connect $output
+        touch $net
+        touch $output
+        dict set taken "hold_$delays" $delay
+        puts [format "flight_b: hold %s/%s at %.3f ns, %s ahead of it" [$inst getName] $pin $slack [$delay getName]]
+    }
+}
+if {[dict size $short]} {
+    error "[dict size $short] new endpoints still short of hold after three rounds"
+}
+puts "flight_b: $delays delay spares for hold"
+
 foreach net [$block getNets] {
     if {[regexp {^spare_\d+_(lo|hi)$} [$net getName]]} {
         $net setDoNotTouch 1
     }
 }
 
-# taken spares and their new connections
-foreach {cell kind pins} $recipe {
-    set inst [dict get $taken $cell]
+# taken spares
+dict for {cell inst} $taken {
     lassign [$inst getLocation] x y
     puts [format "flight_b: %-13s %-22s %-20s at (%7.2f, %7.2f)" $cell [$inst getName] \
         [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
@@ -492,29 +633,14 @@ write_verilog -remove_cells $filler_masters $out/final.v
 stream_gds $out/final.def $out/final.gds
 
 # Timing of the new paths
-# Each new or moved endpoint and each new cell's output net, on the
-# extraction, with the flight's 60 ps of hold uncertainty.
+# Each new or moved endpoint on the extraction, in functional mode with the
+# flight's 60 ps of hold uncertainty. Sign-off times every mode.
 extract_corners final
 read_sdc constraints/flight/fncc_func.sdc
-set endpoints {}
-dict for {cell inst} $taken {
-    if {[[$inst getMaster] isSequential]} {
-        foreach pin {D SCD} {
-            lappend endpoints [get_pins [get_full_name [sta::dbInst_to_sta $inst]]/$pin]
-        }
-    }
-}
-dict for {cell iterms} $targets {
-    foreach iterm $iterms {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isSequential]} {
-            lappend endpoints [get_pins [get_full_name [sta::dbInst_to_sta $inst]]/[[$iterm getMTerm] getName]]
-        }
-    }
-}
 set worst_setup Inf
 set worst_hold Inf
-foreach pin $endpoints {
+foreach iterm [new_endpoints] {
+    set pin [sta_pin $iterm]
     set setup [get_property $pin slack_max]
     set hold [get_property $pin slack_min]
     set worst_setup [expr {min($worst_setup, $setup)}]
