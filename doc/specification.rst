@@ -505,8 +505,12 @@ carries one more clock pin (2.9 fF at the typical corner) and its wire, and
 the new flip-flop's clock arrival is that leaf's, which the ECO and
 sign-off time with the leaf's other sinks. Kept
 on the tree from the start, the 168 flip-flops would have added 0.49 pF of
-clock pin load, about 0.09 mW at 120 MHz before their own internal power,
-their leaf buffers and wire, and 21 more leaves for the builder to balance.
+clock pin load, about 0.09 mW at 120 MHz, and 21 more leaves for the
+builder to balance, with their buffers and wire. Their own internal power
+comes on top: release 1.1 spends 29.1 mW of sequential power on 7,170
+flip-flops, 4.1 uW each on average, so up to about 0.7 mW for the spares.
+Left off the tree, they cost only leakage, about 0.3 uW for all 1,344
+spare cells at the typical corner.
 The cost of joining later is that a metal-only ECO changes the tree's sinks,
 so its frozen comparison holds the tree's cells and places through the base
 layers instead of the clock tree as a whole.
