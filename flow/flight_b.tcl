@@ -341,6 +341,7 @@ dict for {cell inst} $taken {
     $inst setDoNotTouch 0
     net_of $cell $cell
 }
+
 # Clock leaves
 # A new flop takes a leaf of the same subtree as its bank's register, so its
 # gate and enable are the same. Of those leaves it takes the nearest with
@@ -438,6 +439,7 @@ dict for {cell port} $output_ports {
         if {[$iterm isOutputSignal]} {
             set old [$iterm getNet]
             $iterm disconnect
+            set touched [lsearch -all -inline -not -exact $touched $old]
             odb::dbNet_destroy $old
             $iterm connect $net
         }
