@@ -43,17 +43,32 @@ read_sdc constraints/fncc_func.sdc
 # Clock pins may see 150 ps at the typical corner, about 0.2 ns at the slow
 # corner. A gate's bank can lie spread over the die, and a branch of the
 # transpose buffer's write counters ran 270 um to five registers at 0.215 ns
-# (158 ps typical). Registers over 0.18 ns get a buffer among them.
+# (158 ps typical). Registers over 0.18 ns get a buffer among them. Late
+# registers of one net more than 150 um apart get a buffer each group: one
+# buffer in the middle of that bank's five counters and ``write_target``,
+# 540 um away, left the latter at 243 ps typical.
 set clock_pin_slew 0.18
+set group_reach [expr {150.0 * $dbu}]
 set late [dict create]
 foreach pin [all_registers -clock_pins] {
     if {![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]
         && [get_property $pin slew_max] > $clock_pin_slew} {
-        dict lappend late [get_full_name [get_nets -of_objects $pin]] $pin
+        set net_name [get_full_name [get_nets -of_objects $pin]]
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
+        set group 0
+        while {[dict exists $late [list $net_name $group]]} {
+            lassign [[[sta::sta_to_db_pin [lindex [dict get $late [list $net_name $group]] 0]] getInst] getLocation] gx gy
+            if {abs($gx - $px) + abs($gy - $py) <= $group_reach} {
+                break
+            }
+            incr group
+        }
+        dict lappend late [list $net_name $group] $pin
     }
 }
 set clock_buffers 0
-dict for {net_name pins} $late {
+dict for {key pins} $late {
+    set net_name [get_full_name [get_nets -of_objects [lindex $pins 0]]]
     set x 0.0
     set y 0.0
     foreach pin $pins {

@@ -40,12 +40,17 @@ foreach inst [$block getInsts] {
 # that the tree is built at. A leaf drives eight clock pins within 60 um, for
 # which buf_4 is enough. The builder's own choice, buf_8, spent 13 mW of the
 # workload's 78 mW in the leaf buffers of release 1.0.
+# The builder's latency balancing is off. It put the clock gates on a tree of
+# their own and padded every bank, and the free registers' root, up to the
+# FFT engines' trees with 74 sg13g2_buf_16 (1.6 mW of 64 mW), and the free
+# registers shared no tree with the banks but the clock port. The gates are
+# moved up the register tree below instead.
 set clock_slew_ns 0.22
 set_max_transition $clock_slew_ns -clock_path [all_clocks]
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -sink_clustering_buffer sg13g2_buf_4 \
-    -distance_between_buffers 100 -repair_clock_nets
+    -distance_between_buffers 100 -repair_clock_nets -no_insertion_delay
 
 # long branches
 # The builder hung leaf buffers along the notch's west edge 1.2 mm from
@@ -115,6 +120,142 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# clock gate taps
+# The builder hangs each gate on a leaf of the register tree, so its bank
+# sees the clock later than the free registers by the gate and its own tree,
+# 1.4 ns for the FFT engines. Each gate is moved up the tree by that lead, the
+# way the SRAM branches are, to the net whose estimate comes nearest, so that
+# the bank meets the free registers' mean and shares the trunk down to the tap.
+set buffer_delay 0.15
+set clock_buffer [$db findMaster sg13g2_buf_4]
+proc arrival {iterm} {
+    return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+proc center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc clock_sinks {net} {
+    set registers {}
+    set gates {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set output [$inst getFirstOutput]
+            if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+                lappend gates $inst
+            } elseif {$output ne "NULL" && [$output getNet] ne "NULL"
+                && [[$output getNet] getSigType] eq "CLOCK"} {
+                lappend pending [$output getNet]
+            } elseif {[[$inst getMaster] isSequential]} {
+                lappend registers $iterm
+            }
+        }
+    }
+    return [list $registers $gates]
+}
+proc mean_arrival {iterms} {
+    set total 0.0
+    foreach iterm $iterms {
+        set total [expr {$total + [arrival $iterm]}]
+    }
+    return [expr {$total / max(1, [llength $iterms])}]
+}
+
+set gate_branches {}
+foreach clock {clk_core clk_ctrl} {
+    lassign [clock_sinks [[$block findBTerm $clock] getNet]] free gates
+    set free_arrival [mean_arrival $free]
+    foreach gate $gates {
+        set clock_pin [$gate findITerm CLK]
+        set lead [expr {[mean_arrival [lindex [clock_sinks [[$gate findITerm GCLK] getNet]] 0]] - $free_arrival}]
+        if {$lead < $buffer_delay} {
+            continue
+        }
+        set target [expr {[arrival $clock_pin] - $lead}]
+        lassign [center $clock_pin] pin_x pin_y
+        set leaf [$clock_pin getNet]
+        set tap $leaf
+        set best $leaf
+        set best_error Inf
+        while {1} {
+            set driver [$tap getFirstOutput]
+            set input [expr {$driver eq "NULL" ? "NULL" : [[$driver getInst] findITerm A]}]
+            if {$input eq "NULL"} {
+                break
+            }
+            lassign [[$driver getInst] getLocation] dx dy
+            set stages [expr {1 + int((abs($dx - $pin_x) + abs($dy - $pin_y)) / $branch_reach)}]
+            set error [expr {abs([arrival $driver] + $stages * $buffer_delay - $target)}]
+            if {$error < $best_error && [llength [$tap getITerms]] <= 8} {
+                set best $tap
+                set best_error $error
+            }
+            if {[[$input getNet] getFirstOutput] eq "NULL"} {
+                break
+            }
+            set tap [$input getNet]
+        }
+        if {$best eq $leaf} {
+            continue
+        }
+        set tap $best
+        set buffer_name "clkbuf_gate_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]"
+        set buffer [odb::dbInst_create $block $clock_buffer $buffer_name]
+        set branch [odb::dbNet_create $block "${buffer_name}_net"]
+        $branch setSigType CLOCK
+        lassign [[[$tap getFirstOutput] getInst] getLocation] dx dy
+        $buffer setLocation $dx [expr {$dy + round(4.0 * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $tap
+        [$buffer findITerm X] connect $branch
+        $clock_pin disconnect
+        $clock_pin connect $branch
+        lappend gate_branches [$branch getName]
+        puts [format "%s: lead %.3f ns, clock %.3f ns, tapped %s" [$gate getName] $lead $target [$tap getName]]
+    }
+}
+estimate_parasitics -placement
+add_repeaters $gate_branches
+puts "clock branch repeaters with the gate branches: $repeater_count"
+detailed_placement
+estimate_parasitics -placement
+
+# control clock lag
+# The control clock's tree is too shallow for its gates to lead their banks
+# by the 0.6 ns they need, so its free registers wait behind buffers instead.
+lassign [clock_sinks [[$block findBTerm clk_ctrl] getNet]] free gates
+set gated {}
+foreach gate $gates {
+    lappend gated {*}[lindex [clock_sinks [[$gate findITerm GCLK] getNet]] 0]
+}
+set lag [expr {[mean_arrival $gated] - [mean_arrival $free]}]
+set stages [expr {int(round($lag / $buffer_delay))}]
+set leaves [dict create]
+foreach iterm $free {
+    dict lappend leaves [[$iterm getNet] getName] $iterm
+}
+set lag_count 0
+foreach iterms [dict values $leaves] {
+    set pins [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    lassign [center [lindex $iterms 0]] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set net [[lindex $iterms 0] getNet]
+        set name "clkbuf_lag_[incr lag_count]"
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $pins \
+            -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name $name -net_name "${name}_net"
+        [[lindex $iterms 0] getNet] setSigType CLOCK
+    }
+}
+puts [format "clk_ctrl free registers: lag %.3f ns, %d buffers" $lag $lag_count]
+detailed_placement
+estimate_parasitics -placement
+
 # sram clock branches
 # Each SRAM is clocked ahead of its read registers, which buys the 6.4 ns
 # read path that lead and takes the same off the 0.85 ns slow-corner hold of
@@ -126,15 +267,6 @@ estimate_parasitics -placement
 # registers 0.4 ns after the rest. The branch gets repeaters as the tree
 # does, and each of its stages counts one buffer delay against the lead.
 set sram_clock_lead 0.6
-set buffer_delay 0.15
-set clock_buffer [$db findMaster sg13g2_buf_4]
-proc arrival {iterm} {
-    return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-}
-proc center {iterm} {
-    set box [$iterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 set tapped {}
 set branches {}
