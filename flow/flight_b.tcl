@@ -42,11 +42,13 @@ proc pin_net {inst pin} {
     return $net
 }
 
-# an input port's net behind its port buffer
+# an input port's net behind its port buffer, antenna diodes aside
 proc input_net {port} {
     global block
     set net [[$block findBTerm $port] getNet]
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set loads [lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL" ? $iterm : [continue]}
+    }]
     if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         return [pin_net [[lindex $loads 0] getInst] X]
     }
@@ -82,7 +84,8 @@ proc blank_loads {} {
     return $found
 }
 
-# registers, macros and ports that a cell's output reaches
+# registers, macros and ports that a cell's output reaches in functional
+# mode, so scan data and enable pins end nothing
 proc cone_ends {start} {
     set ends {}
     set queue [list $start]
@@ -102,7 +105,7 @@ proc cone_ends {start} {
             }
             foreach load [[$output getNet] getITerms] {
                 set next [$load getInst]
-                if {![$load isInputSignal]} {
+                if {![$load isInputSignal] || [[$load getMTerm] getName] in {SCD SCE}} {
                     continue
                 }
                 if {[[$next getMaster] isSequential] || [[$next getMaster] isBlock]} {
@@ -283,6 +286,9 @@ while {[llength $pending]} {
             set driver [$net getFirstOutput]
             if {$driver ne "NULL"} {
                 lappend points [centre [$driver getInst]]
+            } elseif {[llength [$net getBTerms]]} {
+                set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+                lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
             }
         }
         if {[dict exists $targets $cell]} {
@@ -490,8 +496,10 @@ dict for {cell inst} $taken {
 # Hold on the new paths
 # New nets are estimated from placement and the rest keep the flight's
 # extraction. Each new or moved endpoint short of 0.1 ns over the 60 ps
-# uncertainty in functional or shift mode gets the nearest free delay spare
-# ahead of it, at most three rounds. The new flops' clocks come from leaves
+# uncertainty in functional or shift mode gets a delay spare ahead of it,
+# at most three rounds. The spare is the one nearest the net's driver,
+# because a long wire into the delay cell's small input gate breaks the
+# antenna rule. The new flops' clocks come from leaves
 # that were balanced without them, such as the result queue's gated leaf a
 # gate stage later than the picker's.
 proc new_endpoints {} {
@@ -517,7 +525,7 @@ proc new_endpoints {} {
     return [lsort -unique $pins]
 }
 proc sta_pin {iterm} {
-    return [get_pins [get_full_name [sta::dbInst_to_sta [$iterm getInst]]]/[[$iterm getMTerm] getName]]
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 set hold_margin 0.1
 set delays 0
@@ -543,7 +551,7 @@ for {set round 1} {$round <= 3} {incr round} {
     dict for {iterm slack} $short {
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
-        lassign [centre $inst] x y
+        lassign [centre [[[$iterm getNet] getFirstOutput] getInst]] x y
         set delay [take_spare sg13g2_dlygate4sd3_1 $x $y]
         $delay setDoNotTouch 0
         set net [$iterm getNet]
@@ -572,6 +580,91 @@ foreach net [$block getNets] {
     }
 }
 
+# Route the touched nets
+# Their wires go, and the router joins them again around every other wire.
+# Fill stays, and no antenna diode is added: the change is metal only. A
+# pin that still breaks the antenna rule gets a spare buf_4 beside it, whose
+# larger input gate takes the long wire, and the route runs again.
+proc route_touched {} {
+    global touched out
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file $out/reports/flight_b_congestion.rpt
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $out/reports/flight_b_drc.rpt -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        if {![string match *DRT-1231* $message] || $attempt > 3} {
+            error $message
+        }
+        foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+            set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+            if {$net ne "" && [[sta::sta_to_db_net $net] getWire] ne "NULL"} {
+                odb::dbWire_destroy [[sta::sta_to_db_net $net] getWire]
+                puts "flight_b: route again without the wires of [get_full_name $net]"
+            }
+        }
+    }
+}
+puts "flight_b: [llength $touched] nets to route"
+route_touched
+set antenna_buffers 0
+for {set round 1} {1} {incr round} {
+    set antennas [check_antennas -report_file $out/reports/flight_b_antennas.txt]
+    puts "flight_b: $antennas antenna violations"
+    if {$antennas == 0} {
+        break
+    }
+    if {$round > 2} {
+        error "antenna violations left after [expr {$round - 1}] rounds"
+    }
+    set report [split [read [set file [open $out/reports/flight_b_antennas.txt]]] \n]
+    close $file
+    set pins {}
+    set pin ""
+    foreach line $report {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+            continue
+        }
+        if {[string match *VIOLATED* $line] && $pin ne "" && $pin ni $pins} {
+            lappend pins $pin
+        }
+    }
+    global_route -start_incremental
+    foreach pin $pins {
+        regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        lassign [centre [$iterm getInst]] x y
+        set buffer [take_spare sg13g2_buf_4 $x $y]
+        $buffer setDoNotTouch 0
+        set net [$iterm getNet]
+        set output [odb::dbNet_create $block "eco_antenna_[incr antenna_buffers]"]
+        set input [$buffer findITerm A]
+        [$input getNet] setDoNotTouch 0
+        $input disconnect
+        $input connect $net
+        [$buffer findITerm X] connect $output
+        $iterm disconnect
+        $iterm connect $output
+        touch $net
+        touch $output
+        dict set taken "antenna_$antenna_buffers" $buffer
+        puts "flight_b: antenna at $pin, [$buffer getName] beside it"
+    }
+    foreach net [$block getNets] {
+        if {[regexp {^spare_\d+_(lo|hi)$} [$net getName]]} {
+            $net setDoNotTouch 1
+        }
+    }
+    route_touched
+}
+
 # taken spares
 dict for {cell inst} $taken {
     lassign [$inst getLocation] x y
@@ -579,47 +672,29 @@ dict for {cell inst} $taken {
         [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# Route the touched nets
-# Their wires go, and the router joins them again around every other wire.
-# Fill stays, and no antenna diode is added: the change is metal only.
-foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "flight_b: [llength $touched] nets to route"
-global_route -end_incremental -congestion_report_file $out/reports/flight_b_congestion.rpt
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $out/reports/flight_b_drc.rpt -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    if {![string match *DRT-1231* $message] || $attempt > 3} {
-        error $message
-    }
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
-        set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-        if {$net ne "" && [[sta::sta_to_db_net $net] getWire] ne "NULL"} {
-            odb::dbWire_destroy [[sta::sta_to_db_net $net] getWire]
-            puts "flight_b: route again without the wires of [get_full_name $net]"
-        }
-    }
-}
-unset log
-set antennas [check_antennas -report_file $out/reports/flight_b_antennas.txt]
-puts "flight_b: $antennas antenna violations"
-
-# connection lengths, routed
-puts [format "flight_b: %-28s %6s %9s" net pins "wire (um)"]
+# connection lengths, as the half perimeter of each net's pins
+puts [format "flight_b: %-28s %6s %9s" net pins "span (um)"]
 set total 0.0
 foreach net $touched {
-    set length [expr {[$net getWire] eq "NULL" ? 0.0 : [[$net getWire] getLength] / double($dbu)}]
-    set total [expr {$total + $length}]
-    puts [format "flight_b: %-28s %6d %9.1f" [$net getName] [llength [$net getITerms]] $length]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [centre [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach term [$net getBTerms] {
+        set box [[lindex [$term getBPins] 0] getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+    set total [expr {$total + $span}]
+    puts [format "flight_b: %-28s %6d %9.1f" [$net getName] [llength [$net getITerms]] $span]
 }
-puts [format "flight_b: %d nets, %.1f um of wire" [llength $touched] $total]
+puts [format "flight_b: %d nets, %.1f um of span" [llength $touched] $total]
 
 check_placement
 write_db $out/final.odb
@@ -635,19 +710,40 @@ write_verilog -remove_cells $filler_masters $out/final.v
 stream_gds $out/final.def $out/final.gds
 
 # Timing of the new paths
-# Each new or moved endpoint on the extraction, in functional mode with the
-# flight's 60 ps of hold uncertainty. Sign-off times every mode.
+# Each new or moved endpoint on the extraction, in a session of its own a
+# mode, with the flight's 60 ps of hold uncertainty. The stage's own session
+# keeps the exceptions of every mode that it read. Sign-off times them all.
 extract_corners final
-read_sdc constraints/flight/fncc_func.sdc
-set worst_setup Inf
-set worst_hold Inf
-foreach iterm [new_endpoints] {
-    set pin [sta_pin $iterm]
-    set setup [get_property $pin slack_max]
-    set hold [get_property $pin slack_min]
-    set worst_setup [expr {min($worst_setup, $setup)}]
-    set worst_hold [expr {min($worst_hold, $hold)}]
-    puts [format "flight_b: endpoint %-40s setup %7.3f hold %7.3f" [get_full_name $pin] $setup $hold]
+set pins [lmap iterm [new_endpoints] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+foreach mode {func shift} {
+    set session [list {source flow/config.tcl} \
+        {set_thread_count 4} \
+        {define_corners slow fast} \
+        {foreach lib $slow_libs { read_liberty -corner slow $lib }} \
+        {foreach lib $fast_libs { read_liberty -corner fast $lib }} \
+        [list read_db $out/final.odb] \
+        [list read_spef -corner slow $out/final_slow.spef] \
+        [list read_spef -corner fast $out/final_fast.spef] \
+        {set ::clock_tree_built 1} \
+        [list read_sdc constraints/flight/fncc_$mode.sdc] \
+        [list set pins $pins] \
+        "foreach name \$pins {
+            set pin \[get_pins \$name\]
+            puts \[format \"flight_b $mode: endpoint %-40s setup %7.3f hold %7.3f\" \$name \
+                \[get_property \$pin slack_max\] \[get_property \$pin slack_min\]\]
+        }"]
+    set result [exec openroad -no_init -exit << [join $session \n] 2>@1]
+    set worst_setup Inf
+    set worst_hold Inf
+    foreach line [split $result \n] {
+        if {[regexp {^flight_b \S+: endpoint \S+ +setup +(\S+) hold +(\S+)} $line -> setup hold]} {
+            puts $line
+            set worst_setup [expr {min($worst_setup, $setup)}]
+            set worst_hold [expr {min($worst_hold, $hold)}]
+        } elseif {[string match {*ERROR*} $line]} {
+            puts $line
+        }
+    }
+    puts [format "flight_b: new endpoints, worst setup %.3f ns, worst hold %.3f ns (%s)" $worst_setup $worst_hold $mode]
 }
-puts [format "flight_b: new endpoints, worst setup %.3f ns, worst hold %.3f ns (func)" $worst_setup $worst_hold]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
