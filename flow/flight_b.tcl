@@ -406,12 +406,54 @@ proc clock_leaf {reference inst} {
     return $best
 }
 
+# Nets with room
+# Every pin may drive eight, the kit's fanout limit, and repair built the
+# reset and enable trees up to it. A new load on a full net of such a tree
+# goes to the nearest net of the same tree with room.
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+            incr count
+        }
+    }
+    return $count
+}
+proc net_with_room {net inst} {
+    global block
+    if {[load_count $net] < 8} {
+        return $net
+    }
+    set source [clock_source $net]
+    lassign [centre $inst] x y
+    set best ""
+    foreach candidate [$block getNets] {
+        set driver [$candidate getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+                || [load_count $candidate] >= 8 || [clock_source $candidate] ne $source} {
+            continue
+        }
+        lassign [centre [$driver getInst]] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "[$net getName] drives eight and its tree has no net with room"
+    }
+    return $best
+}
+
 dict for {cell pins} $sources {
     set inst [dict get $taken $cell]
     dict for {pin source} $pins {
         set net [net_of $cell $source]
         if {$pin eq "CLK"} {
             set net [clock_leaf $net $inst]
+        } elseif {![dict exists $taken $source] && $source ni {lo hi}} {
+            set net [net_with_room $net $inst]
         }
         set iterm [$inst findITerm $pin]
         [$iterm getNet] setDoNotTouch 0
@@ -437,7 +479,10 @@ dict for {cell port} $output_ports {
             if {[[$tie getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
                 error "$port is driven by [$tie getName], not a tie cell"
             }
+            # the freed tie keeps a net of its own, so the netlist still
+            # shows it as the cell it was
             $iterm disconnect
+            $iterm connect [odb::dbNet_create $block "eco_free_[$tie getName]"]
         }
     }
     set driver [dict get $taken $cell]
@@ -481,7 +526,7 @@ dict for {cell inst} $taken {
         error "no chain flop on the clock net of $cell"
     }
     set shift_in [[$next findITerm SCD] getNet]
-    foreach pin {SCD SCE} source [list $shift_in [[$next findITerm SCE] getNet]] {
+    foreach pin {SCD SCE} source [list $shift_in [net_with_room [[$next findITerm SCE] getNet] $inst]] {
         set iterm [$inst findITerm $pin]
         $iterm disconnect
         $iterm connect $source
