@@ -20,34 +20,35 @@ integration needs (integration.rst).
 
 ## Status
 
-Release 1.1 cuts the workload's power from 78.4 mW to 63.96 mW at the
-typical corner, with function, throughput and every other target as in
-release 1.0. Synthesis puts a clock gate with test override on every bank
-of eight or more enable flip-flops (59 gates, 1,708 flip-flops, listed in
-the Clock gates chapter), the memory test entry registers load only in
-memory test, and the clock tree's leaf buffers are ``sg13g2_buf_4``. The
-RTL was opened once for the memory test registers (commit 36af86e) and is
-frozen there. The figures below come from the release run on a clean clone
-of commit 326f070, whose flow, constraints and sign-off configuration are
-those of commit 1d219c9, and they equal the figures of the runs that
-commit 1d219c9 built.
+Release 1.2 makes the base the tapeout database with spare cells designed
+in, and adds revision 2 of the flight part, made in metal only. The base
+carries 84 clusters of spares (1,344 cells, 168 scan flip-flops, 23,166 um²,
+2.4% of the cell area), so that every point of the standard-cell area lies
+within 143 um of one. They raise utilization at detailed placement from
+51.2% to 51.8% and cost about 0.3 uW of leakage, and being off the clock
+tree they cost no clock power. The clock tree no longer lets the builder pad
+every bank with delay buffers: each clock gate taps the register tree ahead
+of its leaf instead, which removed 74 sg13g2_buf_16 and 705 of the base's
+1,596 hold buffers (run clock_balance). Revision 2 sets a frame flag in bit
+55 of a tile record whose map_last was misframed and reads ID 0x464E4302
+(Revision 2 in the interface chapter). It takes 39 spares on the flight
+database and changes no cell. The RTL of the base and flight stays frozen,
+and revision 2's RTL, model and bench changes are patches in eco/.
 
-- Release run: `make -k -j2 signoff SIGNOFF_FLAGS=--release` from an empty
-  build folder gave SIGNOFF PASS for fncc and fncc_flight, with every own
-  check passing and the record check within 2% of runs/signoff.csv, in
-  86.6 minutes on 15 cores (run release_1_1). The hand-off views of both
-  release databases, built after it, pass their check at the slow, typical
-  and fast corners.
-- Base: `make` built the routed database from an empty build folder (run
-  seventh_route, at commits 09569ae to 1d219c9 with the same inputs to
-  every stage), and the whole sign-off with `--record` gave SIGNOFF PASS (run
-  sixth_signoff).
-- Flight: the flight ECO on that database (run third_flight) and its whole
-  sign-off with `--record` gave SIGNOFF PASS.
+- Base (run ninth_route, commit ad089d6): SIGNOFF PASS with `--record`,
+  own checks passing.
+- Flight (run fourth_flight): SIGNOFF PASS with `--record`.
+- Flight revision 2 (run flight_rev2): `make flight-b` took 39 spares and
+  routed 78 nets again, and its sign-off with `--record` gave SIGNOFF PASS
+  with no cell added, removed, moved or resized.
+- Release run: `make -k -j3 signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout had not finished when these figures were written (run
+  release_1_2).
 
-Release 1.0 is commit 2f66f89 (`git checkout 2f66f89`, then `make`); its
-figures are in that commit's README and in runs release_1_0 and
-fifth_signoff.
+Release 1.1 is commit 76c59ec, whose flow, constraints and sign-off
+configuration are those of commit 1d219c9; its figures are in that
+commit's README and in runs release_1_1, sixth_signoff and third_flight.
+Release 1.0 is commit 2f66f89.
 
 | Target | Specification | Base | Flight | Source |
 |---|---|---|---|---|
@@ -131,30 +132,33 @@ register free of a cause; it serves release 1.0 and was not brought to
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls: the sign-off
-command's lock, design, bench, coverage and mutant checks, and the flow through
-synthesis, floorplan, power grid, scan replacement, global and detailed
+command's lock, design, bench, coverage and mutant checks, the bench of
+the patched copy of flight revision 2, and the flow through synthesis,
+floorplan, power grid, scan replacement, spare cells, global and detailed
 placement, with the floorplan check and the early sign-off of the placed
 database. It took 6 minutes on 15 cores on a clean clone of commit
-79a570a with an empty HOME, with nothing else running (12 minutes at
-commit 1d219c9, beside the sign-off of run sixth_signoff).
+79a570a with an empty HOME, before the revision 2 bench was added.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the continuous-integration checks above |
-| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `detail` | the flow through detailed placement, each stage into build/flow/ |
+| `make synth`, `floorplan`, `scan`, `pdn`, `spares`, `place`, `detail` | the flow through detailed placement, each stage into build/flow/ |
 | `make cts`, `route`, `eco`, `close`, `finish`, `views` | clock tree, routing, one incremental repair round on extracted parasitics, the close stage for nets its route left near a limit, GDS and views |
 | `make gate-timing` | clock gate enable setup and port register latency on the clock tree database |
 | `make flight` | the flight-stepping ECO on the base routed database, into build/flight/ |
-| `make handoff`, `make handoff-flight` | hand-off views of the base and flight databases, into build/handoff/ |
+| `make rev2-src`, `make rev2-synth` | the copy of RTL, bench, model and cases with the patches of eco/ applied, and its synthesis, into build/rev2/ |
+| `make flight-b` | flight revision 2 in metal only on the flight routed database, into build/flight_b/ |
+| `make handoff`, `handoff-flight`, `handoff-flight-b` | hand-off views of the base, flight and revision 2 databases, into build/handoff/ |
+| `make spares-report CHECK_DB=...` | the spare cells of a database by kind and quarter, free or used |
 | `make image-final` | the layout picture of the routed database |
 | `scripts/hold_window.tcl` | hold endpoints at the fast corner under a margin, by clock branch and unit (run flight_hold_window) |
 | `scripts/clock_power_by_cell.py` | a unit's clock power from sign-off's per-instance power, cell by cell (run transpose_clock) |
 | `make model` | the bench's cases from the reference model |
-| `make -k -j2 signoff` | both databases to GDS, the whole sign-off of each (side by side) and the project's own checks on each; `SIGNOFF_FLAGS=--release` for the release run, `--record` to renew runs/signoff.csv |
+| `make -k -j3 signoff` | the three databases to GDS, the whole sign-off of each (side by side) and the project's own checks on each; `SIGNOFF_FLAGS=--release` for the release run, `--record` to renew runs/signoff.csv |
 | `signoff run signoff/fncc.toml` | the whole sign-off on the routed database in build/flow/ |
 
 A stage runs again when the content of its inputs changes. The tools
 needed are the installed `signoff` command (the project's sign-off, which
 only SIGNOFF PASS signs off), Yosys with read_slang, OpenROAD, Verilator,
-Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 PDK in
-`$PDK_ROOT`.
+Icarus Verilog, KLayout, Python 3 with NumPy, patch, and the IHP SG13G2
+PDK in `$PDK_ROOT`.
