@@ -153,10 +153,10 @@ SP6     medium   The plan gave no flow or check for a metal-  make flight-b with
                                                               (Integration chapter).
 SP7     medium   A change that carries a flag from the tile   Clusters lie about 200 um apart, so several  Spares used and connection lengths, run
                  loader to the result port needs flops and    are within reach of each unit. Revision 2    flight_rev2
-                 MUX2 cells at several units, more than one   took 5 flops and 32 gates from clusters near
+                 MUX2 cells at several units, more than one   took 5 flops and 30 gates from clusters near
                  cluster holds.                               each unit.
-SP8     low      Utilization, not the hold buffer share,      The flight ECO adds about 0.2 points of      Floorplan check, runs eighth_route and
-                 bounds what the flight ECO may add: 51.8%    cells. No limit is added.                    fourth_flight
+SP8     low      Utilization, not the hold buffer share,      The flight ECO adds 3,807 um2, 0.15 points.  Cell areas of runs ninth_route and
+                 bounds what the flight ECO may add: 51.8%    No limit is added.                           fourth_flight
                  with spares leaves 1.2 points below 53%.
 SP9     low      The plan's reason for leaving spare flops    The text gives the tree builder as the only  Specification, Spare cells
                  without dont_touch did not apply to a tied   reason and says that the flops' internal

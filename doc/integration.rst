@@ -293,17 +293,17 @@ Item                            Base                 Flight
 hold uncertainty, both corners  40 ps                60 ps
 maximum transition, core nets   1.5 ns               1.0 ns
 instances moved, limit                               at most 3%
-instances moved, measured                            1 (241 added, 2 resized)
+instances moved, measured                            none (232 added)
 hold buffers, limit             under 8%             under 8% of cell area
-hold buffers, measured          2.59% (1,596)        2.97% (1,833)
-setup slack, sign-off           +0.229 ns            +0.300 ns
-hold slack, sign-off            +0.105 ns            +0.108 ns
+hold buffers, measured          1.44% (891)          1.80% (1,119)
+setup slack, sign-off           +0.293 ns            +0.277 ns
+hold slack, sign-off            +0.075 ns            +0.099 ns
 =============================== ==================== ========================
 
 The base flow repairs slew to 1.0 ns, and hold with 60 ps of margin at the
 clock tree and 0.10 ns after routing and again in the close stage, to leave
-the ECO little to do. The measured figures come from runs sixth_signoff and
-third_flight, and the hold buffers from the hold share check.
+the ECO little to do. The measured figures come from runs ninth_route and
+fourth_flight, and the hold buffers from the hold share check.
 
 Spare cells and flight revision 2
 ---------------------------------
@@ -340,6 +340,18 @@ database as its frozen start (base layers, ports, pins, pin order and
 outline kept), with equivalence against the resynthesized patched netlist
 and the bench, coverage and mutants of the patched copy. ``make
 handoff-flight-b`` writes its views into ``build/handoff/flight_b/views``.
+
+Revision 2 took 35 spares near the sequencer, the picker, the result port
+and the register port, all in the southwest quarter but one delay cell
+(run flight_rev2). 1,141 spare gates and flip-flops remain free:
+
+========== ======== ========== =====
+Quarter    Clusters Flip-flops Gates
+========== ======== ========== =====
+northwest  28       56         336
+southwest  33       61         363
+southeast  23       46         279
+========== ======== ========== =====
 
 A later metal-only change follows the same steps. The patch goes into
 ``eco/`` beside the revision 2 patches, and its recipe into a stage script

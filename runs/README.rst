@@ -63,6 +63,15 @@ release_1_1, base               signoff   +0.229   0.0      +0.105   0        0 
 release_1_1, flight             signoff   +0.300   0.0      +0.108   0        0        1,012,359
 flight_hold_window              check     not run  not run  not run  not run  not run  not run
 transpose_clock                 check     not run  not run  not run  not run  not run  not run
+clock_balance                   cts       +0.036   0.0      +0.060   not run  not run  not read
+eighth_route, route             route     -0.478   -3.307   -0.153   0        not read not read
+eighth_route, close             close     -0.033   -0.033   +0.074   0        not read not read
+eighth_route, signoff           signoff   +0.148   0.0      +0.106   0        0        1,028,800
+ninth_route, route              route     -0.243   -1.142   -0.039   0        not read not read
+ninth_route, close              close     +0.005   0.0      +0.058   0        not read not read
+ninth_route, signoff            signoff   +0.293   0.0      +0.075   0        0        1,019,279
+fourth_flight                   signoff   +0.277   0.0      +0.099   0        0        1,023,086
+flight_rev2                     signoff   +0.271   0.0      +0.099   0        0        1,023,086
 =============================== ========= ======== ======== ======== ======== ======== ===========
 
 The placement_buffer_chains runs used the first complete RTL (65,212
@@ -124,3 +133,12 @@ figures are sign-off's and equal those of sixth_signoff and third_flight.
 flight_hold_window reads hold at the fast corner on release_1_1's base with
 the flight constraints, and transpose_clock splits the clock power of
 release_1_1's base by cell; both change nothing.
+
+eighth_route rebuilt the base with spare cells on the release 1.1 clock
+tree and failed clock pin slew at sign-off. clock_balance traced the tree
+builder's delay buffers and the base's hold buffers on release 1.1 copies
+and gives its figures at the clock tree stage. ninth_route is the release
+1.2 base with the tree fix, fourth_flight its flight ECO and flight_rev2
+the metal-only revision 2 on that flight database. Their rows are
+sign-off's figures with ``--record``.
+

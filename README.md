@@ -31,14 +31,14 @@ every bank with delay buffers: each clock gate taps the register tree ahead
 of its leaf instead, which removed 74 sg13g2_buf_16 and 705 of the base's
 1,596 hold buffers (run clock_balance). Revision 2 sets a frame flag in bit
 55 of a tile record whose map_last was misframed and reads ID 0x464E4302
-(Revision 2 in the interface chapter). It takes 39 spares on the flight
+(Revision 2 in the interface chapter). It takes 35 spares on the flight
 database and changes no cell. The RTL of the base and flight stays frozen,
 and revision 2's RTL, model and bench changes are patches in eco/.
 
 - Base (run ninth_route, commit ad089d6): SIGNOFF PASS with `--record`,
   own checks passing.
 - Flight (run fourth_flight): SIGNOFF PASS with `--record`.
-- Flight revision 2 (run flight_rev2): `make flight-b` took 39 spares and
+- Flight revision 2 (run flight_rev2): `make flight-b` took 35 spares and
   routed 78 nets again, and its sign-off with `--record` gave SIGNOFF PASS
   with no cell added, removed, moved or resized.
 - Release run: `make -k -j3 signoff SIGNOFF_FLAGS=--release` from a clean
@@ -50,84 +50,76 @@ configuration are those of commit 1d219c9; its figures are in that
 commit's README and in runs release_1_1, sixth_signoff and third_flight.
 Release 1.0 is commit 2f66f89.
 
-| Target | Specification | Base | Flight | Source |
-|---|---|---|---|---|
-| Power on the workload, typical corner | at most 70.5 mW (release 1.0: 78.4 mW) | 63.96 mW | 64.01 mW | runs release_1_1, sixth_signoff, third_flight, power_breakdown_1_1 |
-| Core clock at the slow corner | 120 MHz, setup slack >= 0 | +0.229 ns | +0.300 ns | runs release_1_1, sixth_signoff, third_flight |
-| Hold in every mode and corner | >= 0 with 40 ps (base) or 60 ps (flight) uncertainty | +0.105 ns | +0.108 ns | runs release_1_1, sixth_signoff, third_flight |
-| Recovery and removal | >= 0 | met | met | runs sixth_signoff, third_flight |
-| Tile interval | <= 4,400 cycles | 3,267 cycles | the same netlist logic | bench workload, run sixth_signoff |
-| Peak latency | <= 6,000 cycles | 2,892 cycles | the same | bench workload, run sixth_signoff |
-| Template switch | counted in the search time | 6,089 cycles | the same | bench workload, run sixth_signoff |
-| 512x512 search | < 38 ms | 27.9 ms | the same | from the three figures above |
-| Cells | about 32,000 (limit 64,000) | 41,510 at FFT_WIDTH 16, buffers and ties aside | the same | sign-off size check, run sixth_signoff |
-| Die area | goal at most 4.62 mm² | 4.57 mm² (3024 x 1512 um) | the same outline (frozen) | sign-off goals, runs sixth_signoff, third_flight |
-| Utilization of the L | 52% within one point | 51.2% after detailed placement | - | `scripts/check_floorplan.tcl`, run seventh_route |
-| Max transition | 1.5 ns (base), 1.0 ns (flight), and each pin's Liberty limit | met, worst 0.552 ns against 0.595 ns (A_BIST_BM[5] of u_ts1) | met, worst 0.555 ns against 0.595 ns (A_BIST_BM[25] of u_ms1) | runs sixth_signoff, third_flight |
-| Max capacitance | Liberty limits | met, worst 42.7 fF against 64 fF | met, worst 42.7 fF against 64 fF | runs sixth_signoff, third_flight |
-| Clock pin slew | 150 ps at the typical corner | 95 ps | 95 ps | runs sixth_signoff, third_flight |
-| Port register skew | 0.5 ns from the port registers' mean | 0.289 ns | 0.290 ns | runs sixth_signoff, third_flight |
-| Register clock skew | reported | 0.548 ns at the slow corner | 0.549 ns | runs sixth_signoff, third_flight |
-| Clock gate enables | setup >= 0 at the slow corner | +1.087 ns at clock tree synthesis | - | `scripts/gate_timing.tcl`, run seventh_route |
-| Instances moved by the ECO | at most 3% | - | 1 of 58,367 (241 added, 1 removed, 2 resized) | sign-off frozen check, run third_flight |
-| Hold buffers | < 8% of cell area | 2.59% | 2.97% | `scripts/hold_share.tcl`, runs sixth_signoff, third_flight |
-| Static IR drop | 3% per rail | 0.100% worst rail | 0.100% worst rail | runs sixth_signoff, third_flight |
-| DRC and LVS | clean | clean (kit deck without its extra rules); LVS clean | the same | runs sixth_signoff, third_flight |
-| Line and branch coverage | 90% | 95.8% and 95.8% | the same | sign-off coverage, run sixth_signoff |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | the same draw | sign-off mutants, default draw, run sixth_signoff |
+| Target | Specification | Base | Flight | Flight revision 2 | Source |
+|---|---|---|---|---|---|
+| Power on the workload, typical corner | at most 70.5 mW (release 1.1: 63.96 mW, commit 76c59ec) | 63.41 mW | 63.46 mW | 63.49 mW | runs ninth_route, fourth_flight, flight_rev2 |
+| Core clock at the slow corner | 120 MHz, setup slack >= 0 | +0.293 ns | +0.277 ns | +0.271 ns | same runs |
+| Hold in every mode and corner | >= 0 with 40 ps (base) or 60 ps (flight) uncertainty | +0.075 ns | +0.099 ns | +0.099 ns | same runs |
+| Recovery and removal | >= 0 | met | met | met | same runs |
+| Tile interval | <= 4,400 cycles | 3,267 cycles | the same netlist logic | 3,267 cycles | bench workload, same runs |
+| Peak latency | <= 6,000 cycles | 2,892 cycles | the same | 2,892 cycles | bench workload |
+| Template switch | counted in the search time | 6,089 cycles | the same | 6,089 cycles | bench workload |
+| 512x512 search | < 38 ms | 27.9 ms | the same | 27.9 ms | from the three figures above |
+| Cells | about 32,000 (limit 64,000) | 41,510 at FFT_WIDTH 16, buffers and ties aside | the same | 41,731 in the patched RTL's synthesis | sign-off size check |
+| Die area | goal at most 4.62 mm² | 4.57 mm² (3024 x 1512 um) | the same outline (frozen) | the same (frozen) | sign-off goals |
+| Utilization of the L | 52% within one point | 51.8% after detailed placement, spares counted | - | - | `scripts/check_floorplan.tcl`, run eighth_route |
+| Spare cells | a cluster within about 150 um of every point | 84 clusters, 1,344 cells, every row point within 142.9 um | all unchanged | 35 taken, none moved | `flow/spares.tcl`, `scripts/spares.tcl` |
+| Max transition and capacitance | 1.5 ns (base), 1.0 ns (flight), and each pin's Liberty limits | met | met | met | sign-off electrical check |
+| Clock pin slew | 150 ps at the typical corner | 88.8 ps | 89.5 ps | 89.5 ps | sign-off clocks check |
+| Port register skew | 0.5 ns from the port registers' mean | 0.345 ns | 0.345 ns | 0.345 ns | sign-off clocks check |
+| Register clock skew | reported | 0.648 ns at the slow corner | 0.653 ns | 0.650 ns | sign-off clocks check |
+| Cells changed by the ECO | flight: at most 3% moved; revision 2: none added, removed, moved or resized | - | 232 added, none moved | none | sign-off frozen check and goals |
+| Hold buffers | < 8% of cell area | 1.44% | 1.80% | as the flight, plus 2 delay spares | `scripts/hold_share.tcl`, runs ninth_route, fourth_flight |
+| Static IR drop | 3% per rail | 0.080% worst rail | 0.080% | 0.080% | sign-off ir check |
+| DRC and LVS | clean | clean (kit deck without its extra rules); LVS clean | the same | the same | sign-off drc and lvs checks |
+| Line and branch coverage | 90% | 95.8% and 95.8% | the same | 95.8% and 95.8% (patched copy) | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | the same draw | 28 of 30, 19 of 20 (patched copy) | sign-off mutants, default draw |
 
 Closed: the specification, interface and arithmetic chapters, the reference
 model and word-length analysis, the RTL of every unit (frozen at commit
-36af86e), the testbench (eleven runs, all passing, locked with its cases),
+36af86e for the base and flight), the testbench (eleven runs, all passing),
 the constraints of the three modes and of the flight stepping, and the
 flow from synthesis to GDS through `make`, with clock gating by register
-bank, scan chains, port buffers, a planned buffer per SRAM bank on the test
-buses, a clock tree with buf_4 leaves, repeaters on long branches and SRAM
-branches tapped ahead of every gate, one incremental repair round on
-extracted parasitics, a close stage that buffers the nets that the round's
-own route left near a limit, and routing with no overflow, no router
-markers and no antenna violations. The flight ECO (`make flight`) keeps
-ports, pins, outline, clock tree, logic and the TopMetal1 grid unchanged.
-The own scripts (scan shift through every chain, four-state reset, hold
-share, clock tree, and for the flight the grid comparison) pass on both
-databases, and each database's own checks write to a folder of their own.
-The clock gate timing script passes on the base's clock tree database. The hand-off views of both databases are built
-by `make handoff` and `make handoff-flight`, with one SDC per mode and
-corner, and pass their check at the slow, typical and fast corners (run
-handoff). The power breakdown before and after is in runs
-power_breakdown_1_0 and power_breakdown_1_1.
+bank, scan chains, spare cells placed before global placement, port
+buffers, a planned buffer per SRAM bank on the test buses, a clock tree
+with buf_4 leaves, gate taps instead of latency balancing, repeaters on
+long branches and SRAM branches tapped ahead of every gate, one incremental
+repair round on extracted parasitics, a close stage for the nets and clock
+pins that the round's own route left near a limit, and routing with no
+overflow, no router markers and no antenna violations. The flight ECO
+(`make flight`) keeps ports, pins, outline, clock tree, logic, spares and
+the TopMetal1 grid unchanged. Flight revision 2 (`make flight-b`) is a
+metal-only change on the flight database: its RTL, model, bench and unit
+bench changes are eco/rev2_rtl.patch and eco/rev2_bench.patch, applied to a
+copy, and its stage takes spares by a recipe found by query. The own
+scripts (scan shift through every chain, four-state reset, hold share,
+clock tree, the spare check, and for the ECOs the grid comparison) run on
+every database. The hand-off views are built by `make handoff`,
+`handoff-flight` and `handoff-flight-b`. The review of the spare-cell plan
+and revision 2 is in the design review (SP1 to SP9, RV1 to RV8).
 
-Open: no target and no sign-off item is pending. signoff/pending holds one
-row of the project's own, which sign-off does not judge: the mutant that holds the normalizer's ``offset``
-high survives every bench run, and ``offset`` is now also the enable of a
-clock gate on 40 flip-flops, so that enable's extra loads are shown wrong
-by no test. The bench is locked for this release. What rests on
+Open: no target and no sign-off item is pending, and signoff/pending is
+gone. The mutant that holds the normalizer's ``offset`` high for
+``sums_addr`` changes no port under any legal input (the argument is in the
+Verification chapter), so no test can show it; the same enable held open
+for the whole clock gate fails three runs. The hand-off views of release
+1.2 were built and checked for release 1.1's databases only; for these
+databases they had not been built when this was written. What rests on
 estimates is listed in the integration chapter: the kit's SRAM models,
-extraction with nominal rules scaled by 1.12 and 0.88, a workload run without cell delays for power and static IR
-drop only, DRC without the kit's extra rules (left out at this size), and
-no chip-level timing against the port budgets. With ``test_mode`` as every
-gate's test enable, a stuck-at fault on a bank's load condition is not
-observable by scan (review finding P8). The close stage repeats about 40
-lines of the repair round's routing steps rather than sharing them, so that
-the repair round's inputs, and with them its database, stayed as built. The
-cell count is 30% above the planned 32,000, because the word-length
-analysis needs 16-bit words and the multipliers map larger than the plan
-assumed. Surviving mutants are listed in doc/verification.rst.
-
-Found in release 1.1 and left for a later release (runs transpose_clock
-and flight_hold_window): the tree builder's latency balancing inserts 74
-delay buffers (sg13g2_buf_16), which draw 1.61 mW of the workload's 63.96
-(6 and 0.14 mW in release 1.0); ten of them in one chain feed only two
-transpose gates of 34 flip-flops. The flight ECO adds 237
-hold buffers, because its hold margin lies 20 ps above the base repair's
-and so takes again the endpoints that the base's repair left near its
-margin (248 under 0.1 ns), and the base's hold buffers doubled in release
-1.1 (817 to 1,596). 159 of those 248 endpoints have a gated clock at one
-end, but why the base needs that many buffers was not traced.
-The flight's hold buffers stay at 2.97% of the cell area. scripts/clock_latency.tcl (run clock_latency) stops
-with a Tcl error on the release 1.1 database, where a gate subtree has no
-register free of a cause; it serves release 1.0 and was not brought to
-1.1.
+extraction with nominal rules scaled by 1.12 and 0.88, a workload run
+without cell delays for power and static IR drop only, DRC without the
+kit's extra rules (left out at this size), and no chip-level timing against
+the port budgets. With ``test_mode`` as every gate's test enable, a
+stuck-at fault on a bank's load condition is not observable by scan
+(review finding P8). A misframed tile sent truly one beat short or long,
+which shifts every later tile of its region, is described in the interface
+chapter but not tested (the frame run moves map_last within 128 beats).
+No spare cluster holds an antenna diode, so a later change relies on its
+routing and spare buffers for antenna rules (review finding SP5). The close
+stage repeats about 40 lines of the repair round's routing steps rather
+than sharing them. The cell count is 30% above the planned 32,000, because
+the word-length analysis needs 16-bit words and the multipliers map larger
+than the plan assumed. Surviving mutants are listed in doc/verification.rst.
 
 ## Building and testing
 
