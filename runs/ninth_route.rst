@@ -73,3 +73,5 @@ registers' mean at their taps instead of being padded to the latest tree.
 
 The flight ECO on this base added 238 cells and resized or moved none, and
 holds 1,119 hold buffers, 1.80% of the cell area (run fourth_flight).
+
+``make image-final`` drew the routed base as ``runs/ninth_route.png``.
