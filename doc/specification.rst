@@ -528,6 +528,10 @@ entry registers of ``bist_port`` stopped loading in functional use, and it
 is frozen again there. The clock gates of release 1.1 come from synthesis
 and leave the RTL as it is.
 
+Release 1.2 leaves the RTL of the base and flight as it is. Flight
+revision 2 changes it only through ``eco/rev2_rtl.patch``, which make
+applies to a copy.
+
 The first full pass through routing and sign-off called for no RTL
 change: the test read-back and the datapath reset, which missed timing
 in that pass, meet it once the flow estimates wires at their extracted

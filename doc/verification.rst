@@ -263,6 +263,43 @@ No run sets ``ERROR.overflow`` or a tile record's overflow flag, because the
 arithmetic cannot wrap for an accepted template (see the Arithmetic
 chapter), so no input reaches them.
 
+Revision 2
+----------
+
+The bench of flight revision 2 is ``eco/rev2_bench.patch``, applied after
+``eco/rev2_rtl.patch`` to the copy that ``make rev2-src`` builds. It
+expects ID 0x464E4302 and frame 1 on the tiles that the existing runs send
+misframed (``reset_ctrl``, ``registers`` and ``crossing``), reads its case
+files from the tree that holds it, and adds a twelfth run, ``test=frame``:
+
+- the ID read;
+- a region of six tiles in which tile 1 has map_last one beat early and
+  tile 3 one beat late, so that it lands on tile 4's first beat and tile 4
+  is misframed too, with good tiles before, between and after them, and
+  records held back by res_ready for a while;
+- a region whose first tile is empty with a second map_last and whose last
+  tile has none;
+- memory test entered with two misframed records queued, one still in the
+  picker;
+- a core reset with a misframed record waiting and a misframed tile in
+  flight, then a misframed first tile after the reset and good tiles;
+- ``ERROR.map_frame`` read and cleared after each step.
+
+Apart from the model's expected words, a watch in the bench checks bit 55
+of every tile record, the zero fields of misframed ones, and that no
+misframed tile and no bit 55 appear in a region's list. The unit benches of
+the peak picker, the result port and the control registers are patched
+with the change. On the patched copy the bench passes, coverage is 95.78%
+of lines and 95.83% of branches, and the default mutant draw catches 28 of
+30 and 19 of 20, with the same three survivors as revision 1 and no mutant
+in the new logic. Hand-made mutants of the frame logic were caught (a
+beat-0 error sent to the wrong slot, frame not cleared at a tile's start,
+the picker reloading frame every cycle) except frame not cleared in memory
+test, which the clear at the next tile's start hides. A source that sends a
+tile truly one beat short or long, shifting every later tile of its region,
+is not tested, because the bench ties its expected records to the tiles it
+sends.
+
 Mutants
 -------
 
