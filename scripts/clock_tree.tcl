@@ -116,13 +116,29 @@ proc register_pins {args} {
     return $pins
 }
 
+# A clock pin's net is driven by a tie-low cell.
+proc tied_low {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return 0
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {[get_property [get_cells -of_objects $driver] ref_name] eq "sg13g2_tielo"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 puts "$database, $parasitics, mode func"
 puts [format "%-9s %-5s %-10s %5s %8s %8s %8s %8s" clock corner sinks count min max mean skew]
 set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_*"] -filter "name == A_CLK"]
-set clocked 0
+set clocks_of [dict create]
 foreach clock {clk_core clk_ctrl} {
     set pins [register_pins -clock $clock]
-    incr clocked [llength $pins]
+    foreach pin $pins {
+        dict incr clocks_of [get_full_name $pin]
+    }
     foreach corner {slow fast} {
         summary $clock $corner registers $pins
         if {$clock eq "clk_core"} {
@@ -130,9 +146,28 @@ foreach clock {clk_core clk_ctrl} {
         }
     }
 }
-set stray [expr {[llength [register_pins]] - $clocked}]
-if {$stray} {
-    puts "FAIL $stray registers are clocked by neither clock or by both"
+
+# Every register is clocked by one clock, but for the spare flip-flops that
+# no ECO has taken: they are off the tree by design, with the clock pin tied
+# low (specification, Spare cells). A spare that an ECO joined to a leaf net
+# is counted with its clock above.
+set stray {}
+set spares_held 0
+foreach pin [register_pins] {
+    set name [get_full_name $pin]
+    set count [expr {[dict exists $clocks_of $name] ? [dict get $clocks_of $name] : 0}]
+    if {$count == 1} {
+        continue
+    }
+    if {$count == 0 && [string match spare_* [get_full_name [get_cells -of_objects $pin]]] && [tied_low $pin]} {
+        incr spares_held
+        continue
+    }
+    lappend stray "$name ([expr {$count ? "both clocks" : "no clock"}])"
+}
+puts "$spares_held spare flip-flops are off the tree with the clock pin tied low"
+if {[llength $stray]} {
+    puts "FAIL [llength $stray] registers are clocked by neither clock or by both: [join [lrange $stray 0 4] {, }]"
     incr failures
 }
 puts "latency and skew in ns, rising edge, midway between early and late arrival"
