@@ -56,7 +56,7 @@ handoff-$(1)-gds:
 	  cp $$(handoff_db_$(1))/final.gds $$(call handoff_files,$(1),fncc.gds))
 
 handoff-$(1)-check: handoff-$(1)-fast handoff-$(1)-gds
-	$$(call handoff_step,$(1),check,flow/handoff_check.tcl flow/config.tcl $$(handoff_db_$(1))/final.odb $$(call handoff_sdc,$(1)) \
+	$$(call handoff_step,$(1),check,flow/handoff_check.tcl flow/handoff_ties.tcl flow/config.tcl $$(handoff_db_$(1))/final.odb $$(call handoff_sdc,$(1)) \
 	  $$(call handoff_views,$(1)),,$$(call handoff_env,$(1)) $$(OPENROAD) flow/handoff_check.tcl)
 	grep -h "^PASS\|^FAIL\|^handoff_check" $(HANDOFF_OUT)/$(1)/logs/check.log
 endef

@@ -128,7 +128,12 @@ verdict sdc_text $problems
 # the constraint set's session warns of clocks with no common period
 # (STA-1010) where the other does not, with the same reports.
 set typ_libs [string map {slow_1p08V_125C typ_1p20V_25C} $slow_libs]
-proc timing_report {corner design sdc} {
+
+# One session on one corner: the database with the constraint set, or the
+# delivered netlist with a handed-off SDC, both on the handed-off SPEF. It
+# returns the lines that the commands print and the tool's warnings and
+# errors.
+proc timing_session {corner design sdc commands} {
     global slow_libs typ_libs fast_libs tech_lef cell_lef sram_lefs database views
     set session [list {set_thread_count 4}]
     foreach lib [set ${corner}_libs] {
@@ -143,12 +148,7 @@ proc timing_report {corner design sdc} {
         lappend session [list read_db $database/final.odb]
     }
     lappend session [list read_spef $views/fncc_$corner.spef] \
-        {set ::clock_tree_built 1} [list read_sdc $sdc] {puts "report begin"} \
-        {report_worst_slack -max -digits 4} {report_worst_slack -min -digits 4} \
-        {report_tns -max -digits 4} {report_tns -min -digits 4} \
-        {report_checks -path_delay max -group_path_count 1000000 -format end -digits 4} \
-        {report_checks -path_delay min -group_path_count 1000000 -format end -digits 4} \
-        {puts "report end"}
+        {set ::clock_tree_built 1} [list read_sdc $sdc] {puts "report begin"} {*}$commands {puts "report end"}
     set handle [file tempfile script]
     puts $handle [join $session \n]
     close $handle
@@ -171,45 +171,45 @@ proc timing_report {corner design sdc} {
             set taking 1
         }
     }
+    return [list $lines $messages]
+}
+
+proc timing_report {corner design sdc} {
+    lassign [timing_session $corner $design $sdc {
+        {report_worst_slack -max -digits 4} {report_worst_slack -min -digits 4}
+        {report_tns -max -digits 4} {report_tns -min -digits 4}
+        {report_checks -path_delay max -group_path_count 1000000 -format end -digits 4}
+        {report_checks -path_delay min -group_path_count 1000000 -format end -digits 4}
+    }] lines messages
     if {[llength $lines] < 4} {
         lappend messages "no timing report"
     }
     return [list $lines $messages]
 }
 
-# {group endpoint} -> required, actual and slack of every endpoint line
-proc endpoints {lines} {
-    set found [dict create]
-    set group ""
-    foreach line $lines {
-        set words [regexp -all -inline {\S+} $line]
-        if {[lindex $words 1] eq "group"} {
-            set group [join $words]
-        } elseif {[lindex $words end] in {(MET) (VIOLATED)} && [llength $words] >= 5} {
-            set times [lrange $words end-3 end-1]
-            if {![string is double -strict [lindex $times 0]] || ![string is double -strict [lindex $times 1]]
-                || ![string is double -strict [lindex $times 2]]} {
-                continue
+# The paths to each endpoint of the list, up to tie_limit of them, worst
+# first. Names are looked up with each bracket as a wildcard and then
+# matched in full, since the netlist escapes them and the database does not.
+proc tie_report {corner design sdc keys} {
+    global tie_limit
+    set commands [list {proc fncc_end {name} {
+        foreach object [concat [get_pins -quiet [string map {[ ? ] ?} $name]] \
+            [get_ports -quiet [string map {[ ? ] ?} $name]]] {
+            if {[get_full_name $object] eq $name} {
+                return $object
             }
-            dict lappend found [list $group [join [lrange $words 0 end-4]]] $times
         }
+        error "no pin or port $name"
+    }}]
+    foreach key $keys {
+        set delay [expr {[string match min_delay* [lindex $key 0]] ? "min" : "max"}]
+        lappend commands "report_checks -to \[fncc_end [list [lindex [lindex $key 1] 0]]\] -path_delay $delay\
+            -group_path_count $tie_limit -endpoint_path_count $tie_limit -unique_paths_to_endpoint -format end -digits 4"
     }
-    return $found
+    return [timing_session $corner $design $sdc $commands]
 }
 
-# write_sdc and the reports keep four decimals, so rounding alone can move a
-# time by 0.1 ps
-proc same_times {a b} {
-    if {[llength $a] != [llength $b]} {
-        return 0
-    }
-    foreach x $a y $b {
-        if {abs($x - $y) > 0.00025} {
-            return 0
-        }
-    }
-    return 1
-}
+source flow/handoff_ties.tcl
 
 foreach corner $corners {
     set problems {}
@@ -241,6 +241,7 @@ foreach corner $corners {
             lappend problems "$label: no endpoint in the report"
         }
         set differing {}
+        set tied {}
         foreach key [lsort -unique [concat [dict keys $reference_ends] [dict keys $handed_ends]]] {
             set times [expr {[dict exists $reference_ends $key] ? [lsort [dict get $reference_ends $key]] : "none"}]
             set other [expr {[dict exists $handed_ends $key] ? [lsort [dict get $handed_ends $key]] : "none"}]
@@ -249,10 +250,34 @@ foreach corner $corners {
                     [join $times {, }] with the constraints"
                 continue
             }
+            if {[llength $times] == 1 && [same_times [lindex $times 0 2] [lindex $other 0 2]]
+                && ![same_times [lindex $times 0] [lindex $other 0]]} {
+                # the same slack through another path: settled below
+                lappend tied $key
+                continue
+            }
             foreach a $times b $other {
                 if {![same_times $a $b]} {
                     lappend differing "[lindex $key 1] in [lindex $key 0]: $b with the hand-off, $a with the constraints"
                     break
+                }
+            }
+        }
+        if {[llength $tied]} {
+            puts "$label: [llength $tied] endpoints have the same slack through other paths, their paths compared"
+            lassign [tie_report $corner database $constraints/fncc_$mode.sdc $tied] reference reference_messages
+            lassign [tie_report $corner netlist $views/fncc_${mode}_$corner.sdc $tied] handed handed_messages
+            foreach message [concat [lsearch -all -inline -not -glob $reference_messages {\[WARNING*}] $handed_messages] {
+                lappend differing "paths of tied endpoints: $message"
+            }
+            set reference_ties [endpoints $reference]
+            set handed_ties [endpoints $handed]
+            foreach key $tied {
+                set problem [tie_problem \
+                    [expr {[dict exists $reference_ties $key] ? [dict get $reference_ties $key] : {}}] \
+                    [expr {[dict exists $handed_ties $key] ? [dict get $handed_ties $key] : {}}]]
+                if {$problem ne ""} {
+                    lappend differing "[lindex $key 1] in [lindex $key 0]: $problem"
                 }
             }
         }
