@@ -234,9 +234,11 @@ Hand-off views
 
 ``make handoff`` writes the views of the base database (``build/flow``) into
 ``build/handoff/base/views`` and ``make handoff-flight`` those of the flight
-database (``build/flight``) into ``build/handoff/flight/views``. Both ran on
-the release 1.1 databases of runs seventh_route and third_flight, and the
-check below passed on both.
+database (``build/flight``) into ``build/handoff/flight/views``; ``make
+handoff-flight-b`` writes those of flight revision 2 into
+``build/handoff/flight_b/views``. All three ran on the release 1.2
+databases, and the check below passed on each at every corner (run
+handoff, section Release 1.2).
 
 ============ ================================================ ===========================================
 View         Files                                            Content
@@ -275,7 +277,9 @@ project's constraints and once from ``fncc.v``, the corner's SPEF and the
 mode and corner's SDC file alone, each in an OpenROAD session that loads
 that corner only. Worst and total slack and the setup and hold times of
 every endpoint must agree to within 0.25 ps, which allows for the four
-decimals that the SDC files and reports keep.
+decimals that the SDC files and reports keep. Where two paths reach an
+endpoint with the same slack, the timer may report either one, so such an
+endpoint is compared on all its paths at that slack.
 
 Flight stepping
 ---------------
@@ -339,7 +343,8 @@ on the flight database. ``make flight-b`` builds it in ``build/flight_b``:
 database as its frozen start (base layers, ports, pins, pin order and
 outline kept), with equivalence against the resynthesized patched netlist
 and the bench, coverage and mutants of the patched copy. ``make
-handoff-flight-b`` writes its views into ``build/handoff/flight_b/views``.
+handoff-flight-b`` writes its views into ``build/handoff/flight_b/views``
+(Hand-off views above).
 
 Revision 2 took 35 spares near the sequencer, the picker, the result port
 and the register port, all in the southwest quarter but one delay cell

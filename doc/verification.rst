@@ -458,4 +458,8 @@ arrival, which removes the 5% derates. The SRAM pins are listed apart,
 because their branches are tapped ahead of the register tree on purpose.
 No limit is set for these figures. The script fails only when a pin has no
 arrival of its clock, or when a register is clocked by neither clock or by
-both.
+both. A spare flip-flop that no ECO has taken is off the tree by design
+(Spare cells in the specification): it is counted apart and passes only
+with its clock pin on a tie-low cell. The release 1.2 run found that the
+script had counted the 168 free spares as unclocked; with a spare's clock
+pin left open, or a functional flip-flop's, it fails (run release_1_2).

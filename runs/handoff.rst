@@ -216,3 +216,98 @@ from the project's constraints:
 These are the flow's extraction, which reads setup about 0.2 ns below
 sign-off (sixth_signoff: +0.229 ns).
 
+
+Release 1.2
+-----------
+
+The hand-off views of the three release 1.2 databases were written and
+checked by ``make handoff``, ``make handoff-flight-b`` and ``make
+handoff-flight`` at commit 77f5a9f, each on copies of a release-run
+database (``HANDOFF_BASE``, ``HANDOFF_FLIGHT_B`` and ``HANDOFF_FLIGHT``
+pointing at them, ``HANDOFF_OUT`` a folder of its own). The copies come
+from the first release run (run release_1_2); RELEASE_COMPARE.
+
+.. code-block:: text
+
+   base
+   func slow: worst slack max 0.0055, worst slack min 0.2156
+   func fast: worst slack max 2.7993, worst slack min 0.0582
+   mean table value 1.7423 / 1.0923 / 0.7256 at slow / typ / fast
+   net capacitance 656.6 / 586.2 / 515.9 pF on 57297 / 57297 / 57297 nets at slow / typ / fast
+   handoff_check: all checks passed
+
+   flight revision 2 (build/flight_b)
+   func slow: worst slack max 0.0156, worst slack min 0.2779
+   func fast: worst slack max 2.7913, worst slack min 0.0806
+   mean table value 1.7493 / 1.0957 / 0.7271 at slow / typ / fast
+   net capacitance 660.8 / 590.0 / 519.2 pF on 57564 / 57564 / 57564 nets at slow / typ / fast
+   handoff_check: all checks passed (11.3 minutes, views and check)
+
+.. code-block:: text
+
+   flight (build/flight)
+   func slow: worst slack max 0.0156, worst slack min 0.2781
+   func fast: worst slack max 2.7942, worst slack min 0.0808
+   mean table value 1.7444 / 1.0930 / 0.7256 at slow / typ / fast
+   net capacitance 658.3 / 587.7 / 517.2 pF on 57529 / 57529 / 57529 nets at slow / typ / fast
+   handoff_check: all checks passed (11.5 minutes, views and check)
+
+Each line is the same from the constraints and from the hand-off; every
+check (files, copies, paths, sdc_text, sdc_timing at slow, typical and
+fast, abstract, models, parasitics) passed on each database.
+
+Tied endpoints
+~~~~~~~~~~~~~~
+
+On the development build of the release 1.2 base (the flow of run
+ninth_route), the check failed once at the fast corner in shift mode, on
+one endpoint, with worst and total slacks equal:
+
+.. code-block:: text
+
+   u_col_fft.feed_pos[8]$_SDFFE_PP0P_/D in max_delay/setup group clk_core:
+   40.5486 1.4935 39.0551 with the hand-off, 40.5710 1.5160 39.0551 with the constraints
+
+The required and actual times differ by the same 22.4 ps and the slack is
+equal. On the release base the same endpoint, listed with its ten worst
+paths (``report_checks -to ... -endpoint_path_count 10
+-unique_paths_to_endpoint -format end``) in both sessions, shows why:
+
+.. code-block:: text
+
+   database with the constraints            netlist with the hand-off SDC
+   40.5486    1.4935   39.0551 (MET)        40.5710    1.5160   39.0551 (MET)
+   40.5710    1.5160   39.0551 (MET)        40.5486    1.4935   39.0551 (MET)
+   40.5107    1.3734   39.1373 (MET)        40.5107    1.3734   39.1373 (MET)
+   Startpoint: u_col_fft.feed_pos[5]...     Startpoint: u_col_fft.next_tag[0]...
+
+Two paths, from ``feed_pos[5]`` and ``next_tag[0]``, reach the endpoint
+with the same slack to the last printed digit; their capture times differ
+by their common-path credit. The timer reports either one as the worst, in
+another order from the netlist than from the database, and not always the
+same from one run to the next: on the release base, built by the same
+flow, the check passed. Both sides list the same paths, so the views agree; the
+check had compared only the path that each side happened to pick.
+
+The check now compares such an endpoint (same slack, other times) on all
+its paths at the worst slack: each side lists up to 20 paths into it
+(``flow/handoff_ties.tcl``), and the two lists of tied paths must hold the
+same required and actual times. A list tied to its last entry may hide more
+tied paths and fails as undecided; a missing endpoint or a session warning
+fails as before. Any other difference fails at once, as before.
+
+Run in the check's own session procedures on the release base, both sides
+listed 12 paths into this endpoint, for setup and for hold, in the same
+order, and the comparison found no problem. ``tie_problem`` was then given
+made-up lists: the same two tied paths in the other order passed, and each
+of these failed:
+
+.. code-block:: text
+
+   one tied path 1 ps later at both ends: 'a path at the worst slack is 40.5720 1.5170 39.0550 with the hand-off, 40.5710 1.5160 39.0551 with the constraints'
+   tied path missing: '1 paths at the worst slack with the hand-off, 2 with the constraints'
+   tied to the end of the list: 'undecided: all 20 paths listed with the hand-off have the slack 39.0551'
+   no path: 'no path listed with the hand-off'
+
+In the full checks of this section no endpoint tied, so the extra sessions
+did not run there.

@@ -60,7 +60,7 @@ Release 1.0 is commit 2f66f89.
 | Peak latency | <= 6,000 cycles | 2,892 cycles | the same | 2,892 cycles | bench workload |
 | Template switch | counted in the search time | 6,089 cycles | the same | 6,089 cycles | bench workload |
 | 512x512 search | < 38 ms | 27.9 ms | the same | 27.9 ms | from the three figures above |
-| Cells | about 32,000 (limit 64,000) | 41,510 at FFT_WIDTH 16, buffers and ties aside | the same | 41,731 in the patched RTL's synthesis | sign-off size check |
+| Cells | about 32,000 (limit 64,000) | 41,517 at FFT_WIDTH 16 (synthesis: 41,510 without buffers and ties) | the same | 41,738 in the patched RTL's synthesis (41,731) | sign-off size check |
 | Die area | goal at most 4.62 mm² | 4.57 mm² (3024 x 1512 um) | the same outline (frozen) | the same (frozen) | sign-off goals |
 | Utilization of the L | 52% within one point | 51.8% after detailed placement, spares counted | - | - | `scripts/check_floorplan.tcl`, run eighth_route |
 | Spare cells | a cluster within about 150 um of every point | 84 clusters, 1,344 cells, every row point within 142.9 um | all unchanged | 35 taken, none moved | `flow/spares.tcl`, `scripts/spares.tcl` |
@@ -95,16 +95,16 @@ copy, and its stage takes spares by a recipe found by query. The own
 scripts (scan shift through every chain, four-state reset, hold share,
 clock tree, the spare check, and for the ECOs the grid comparison) run on
 every database. The hand-off views are built by `make handoff`,
-`handoff-flight` and `handoff-flight-b`. The review of the spare-cell plan
+`handoff-flight` and `handoff-flight-b`; on the three release 1.2
+databases they pass their check at the slow, typical and fast corners (run
+handoff, section Release 1.2). The review of the spare-cell plan
 and revision 2 is in the design review (SP1 to SP9, RV1 to RV8).
 
 Open: no target and no sign-off item is pending, and signoff/pending is
 gone. The mutant that holds the normalizer's ``offset`` high for
 ``sums_addr`` changes no port under any legal input (the argument is in the
 Verification chapter), so no test can show it; the same enable held open
-for the whole clock gate fails three runs. The hand-off views of release
-1.2 were built and checked for release 1.1's databases only; for these
-databases they had not been built when this was written. What rests on
+for the whole clock gate fails three runs. What rests on
 estimates is listed in the integration chapter: the kit's SRAM models,
 extraction with nominal rules scaled by 1.12 and 0.88, a workload run
 without cell delays for power and static IR drop only, DRC without the
