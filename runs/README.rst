@@ -72,6 +72,9 @@ ninth_route, close              close     +0.005   0.0      +0.058   0        no
 ninth_route, signoff            signoff   +0.293   0.0      +0.075   0        0        1,019,279
 fourth_flight                   signoff   +0.277   0.0      +0.099   0        0        1,023,086
 flight_rev2                     signoff   +0.271   0.0      +0.099   0        0        1,023,086
+release_1_2, base               signoff   +0.293   0.0      +0.075   0        0        1,019,279
+release_1_2, flight             signoff   +0.277   0.0      +0.099   0        0        1,023,086
+release_1_2, flight revision 2  signoff   +0.270   0.0      +0.099   0        0        1,023,086
 =============================== ========= ======== ======== ======== ======== ======== ===========
 
 The placement_buffer_chains runs used the first complete RTL (65,212
@@ -142,3 +145,7 @@ and gives its figures at the clock tree stage. ninth_route is the release
 the metal-only revision 2 on that flight database. Their rows are
 sign-off's figures with ``--record``.
 
+release_1_2 is the release run of all three configurations from an empty
+build folder on a clean clone of commit 614fc80 (a first run at commit
+1e6d593 failed the clock-tree own check on the free spares); its rows are
+sign-off's figures. handoff holds the hand-off views of each release.

@@ -225,7 +225,9 @@ checked by ``make handoff``, ``make handoff-flight-b`` and ``make
 handoff-flight`` at commit 77f5a9f, each on copies of a release-run
 database (``HANDOFF_BASE``, ``HANDOFF_FLIGHT_B`` and ``HANDOFF_FLIGHT``
 pointing at them, ``HANDOFF_OUT`` a folder of its own). The copies come
-from the first release run (run release_1_2); RELEASE_COMPARE.
+from the first release run (run release_1_2), whose netlists and DEF files
+are byte for byte those of the second, and whose GDS files hold the same
+geometry.
 
 .. code-block:: text
 

@@ -35,16 +35,29 @@ of its leaf instead, which removed 74 sg13g2_buf_16 and 705 of the base's
 database and changes no cell. The RTL of the base and flight stays frozen,
 and revision 2's RTL, model and bench changes are patches in eco/.
 
-- Base (run ninth_route, commit ad089d6): SIGNOFF PASS with `--record`,
-  own checks passing.
-- Flight (run fourth_flight): SIGNOFF PASS with `--record`.
-- Flight revision 2 (run flight_rev2): `make flight-b` took 35 spares and
-  routed 78 nets again, and its sign-off with `--record` gave SIGNOFF PASS
-  with no cell added, removed, moved or resized.
-- Release run: `make -k -j3 signoff SIGNOFF_FLAGS=--release` from a clean
-  checkout had not finished when these figures were written (run
-  release_1_2).
+- Base (run ninth_route, commit ad089d6): SIGNOFF PASS with `--record`.
+- Flight (run fourth_flight, on the base of ninth_route): SIGNOFF PASS with
+  `--record`.
+- Flight revision 2 (run flight_rev2, commit b4a5b03): `make flight-b` took
+  35 spares and routed 78 nets again, and its sign-off with `--record` gave
+  SIGNOFF PASS with no cell added, removed, moved or resized.
+- Release run (run release_1_2): `make -k -j3 signoff
+  SIGNOFF_FLAGS=--release` on a clean clone of commit 614fc80 from an empty
+  build folder gave SIGNOFF PASS for fncc, fncc_flight and fncc_flight_b,
+  every own check passing on all three databases (scan shift, four-state
+  reset, hold share, clock tree, spares, grid comparison), status 0, in
+  129.6 minutes. It repeats the base and flight figures of the table to
+  the last digit; revision 2's setup slack came out 0.7 ps below run
+  flight_rev2's (+0.2703 against +0.2710 ns, cause not traced). A first
+  run at commit 1e6d593 gave the same three passes but failed the
+  clock-tree own check, which counted the 168 free spare flip-flops as
+  unclocked; the check now counts them apart, tied low.
+- Hand-off views of the three release databases pass their check at every
+  corner (run handoff).
 
+Release 1.2 is commit 614fc80 for its flow, constraints, RTL, patches and
+sign-off configuration; later commits change the hand-off check and the
+documents. Figures in the table come from the runs named in it.
 Release 1.1 is commit 76c59ec, whose flow, constraints and sign-off
 configuration are those of commit 1d219c9; its figures are in that
 commit's README and in runs release_1_1, sixth_signoff and third_flight.
