@@ -128,7 +128,10 @@ stuck-at fault on a bank's load condition is not observable by scan
 which shifts every later tile of its region, is described in the interface
 chapter but not tested (the frame run moves map_last within 128 beats).
 No spare cluster holds an antenna diode, so a later change relies on its
-routing and spare buffers for antenna rules (review finding SP5). The close
+routing and spare buffers for antenna rules (review finding SP5). The hand-off check's comparison of endpoints whose paths tie in
+slack ran on the release base through the check's own procedures and on
+made-up inputs; in the full checks of the release no endpoint tied, so it
+has not yet run inside one (run handoff). The close
 stage repeats about 40 lines of the repair round's routing steps rather
 than sharing them. The cell count is 30% above the planned 32,000, because
 the word-length analysis needs 16-bit words and the multipliers map larger
