@@ -95,6 +95,10 @@ map_ready is low while any of these hold:
 - the row engine is busy with the inverse passes of an earlier tile,
 - the result queue has no room for the records of every tile in flight.
 
+The last four conditions are judged only for the first beat of a tile. The
+tile's other 127 beats are always taken while the core is out of reset and
+out of memory test mode, at the rate given below.
+
 The block takes a tile's 128 beats at one beat every eight cycles at most,
 so that the row engine sees one pixel a cycle. One beat may wait in a
 buffer, so beat ``b`` is taken no sooner than ``8*(b-1)`` cycles after
@@ -109,15 +113,22 @@ A template is 16 rows of 16 pixels, sent as 128 beats in raster order. Beat
 signed 9-bit number. The other bits must be zero. The template value of a
 pixel whose mask bit is 0 is taken as zero. The camera pre-processor sends
 the template with its mean over the mask already removed. tpl_last is high
-on the 128th beat, and a mismatch sets ``ERROR.tpl_frame``.
+on the 128th beat. A template whose tpl_last does not match this count sets
+``ERROR.tpl_frame``, and the block still takes exactly 128 beats as the
+template.
 
 tpl_ready is high only while all of these hold:
 
 - the core is out of reset, out of memory test mode, and every configuration
-  word has been received since the last reset of either domain,
+  word has been received at least once since the last reset of either
+  domain,
 - no search region is active (``STATUS.region_active`` is 0),
 - no tile or template is in flight and no record is waiting in the result
   queue.
+
+The second and third conditions are judged only for the first beat of a
+template. The template's other 127 beats are always taken while the first
+condition holds.
 
 The first beat of a template starts a search region. At that beat the
 block clears ``STATUS.tpl_valid``, sets ``STATUS.region_active`` and copies
@@ -135,13 +146,14 @@ Search regions
 A region is a rectangle of ``REGION.width`` by ``REGION.height`` tiles,
 taken from the working copy. The region number is 0 for the first template
 after a core reset and advances by one at the first beat of every later
-template, refused or not. Tiles are numbered in raster order from 0, with
-``tile_x`` and ``tile_y`` their column and row in the region. When the
-region's last tile has been accepted, ``STATUS.tpl_valid`` is cleared, so no
-further tile enters until the next template has been loaded. The region
-ends when its region record has been taken on the result port, and
-``STATUS.region_active`` is then cleared. Only a core reset or memory test
-mode abandons a region before its end.
+template, refused or not, with the exception given under Memory test. Tiles
+are numbered in raster order from 0, with ``tile_x`` and ``tile_y`` their
+column and row in the region. When the region's last tile has been
+accepted, ``STATUS.tpl_valid`` is cleared, so no further tile enters until
+the next template has been loaded. The region ends when its region record
+has been taken on the result port, and ``STATUS.region_active`` is then
+cleared. Only a core reset or memory test mode abandons a region before its
+end.
 
 Scores
 ------
@@ -231,11 +243,12 @@ Register port
 -------------
 
 Every access is a four-phase handshake on ``clk_ctrl``. The requester sets
-reg_write, reg_addr and reg_wdata and then raises reg_req, and holds all of
-them until reg_ack is high. The block raises reg_ack when the access is
-done, with reg_rdata valid for a read. The requester then lowers reg_req,
-and the block lowers reg_ack. A new request may start once reg_ack is low.
-Reads of an unlisted address return zero and writes to it are ignored.
+reg_write, reg_addr and reg_wdata no later than the cycle in which it raises
+reg_req, and holds all of them until reg_ack is high. The block raises
+reg_ack when the access is done, with reg_rdata valid for a read. The
+requester then lowers reg_req, and the block lowers reg_ack. A new request
+may start once reg_ack is low. Reads of an unlisted address return zero and
+writes to it are ignored.
 
 ======= =========== ==== ============ ===========================================
 Address Name        Type Reset        Fields
@@ -249,18 +262,26 @@ Address Name        Type Reset        Fields
 0x06    TILES       RO   0x00000000   tiles accepted in the current region (10:0)
 ======= =========== ==== ============ ===========================================
 
+Bits outside the listed fields read as zero and are ignored on write.
 REGION width and height take 1 to 32. A written 0 is stored as 1 and a value
 above 32 as 32.
 
 STATUS: ``tpl_valid`` (bit 0), ``region_active`` (bit 1), ``busy``
-(bit 2, a tile or template in flight), ``config_done`` (bit 3, every
-configuration word has reached the core since the last reset of either
-domain), ``bist`` (bit 4, memory test mode).
+(bit 2), ``config_done`` (bit 3), ``bist`` (bit 4, memory test mode).
+``busy`` is 1 from a tile's first beat until its record is queued, and from
+a template's first beat until its spectra are stored or, for a refused
+template, until it has left the engines. ``config_done`` is 1 once every
+configuration word, including any written since the last reset of either
+domain, has reached the core.
 
 ERROR, each bit set by its event and cleared by writing 1 (an event that
 arrives with the clearing write sets the bit): ``tpl_refused``
 (bit 0), ``map_frame`` (bit 1), ``tpl_frame`` (bit 2), ``overflow`` (bit 3,
 a tile record was flagged overflowed).
+
+TILES counts a tile at its first beat. It is cleared at the first beat of
+every template, refused or not, at a core reset and in memory test, and it
+holds its value after the region ends.
 
 Configuration and status crossings
 ----------------------------------
@@ -274,9 +295,11 @@ therefore changes only later regions. A word reaches the core copy at most
 20 control cycles after its write is acknowledged, and a template
 whose first beat is taken before that uses the previous value. STATUS,
 ERROR events and TILES are sent from the core the same way, and a read
-returns the last value received, which may lag the core by at most 20
-control cycles. An error event that occurs while the control domain is in
-reset is lost.
+returns the last value received. It lags the core by at most 20 control
+cycles, except in ``STATUS.config_done`` and in the first 20 control cycles
+after a control reset (see Resets). An error event that occurs while the
+control domain is in reset, or in the 20 control cycles before the reset
+without having set its bit by then, sets its ERROR bit after the release.
 
 Resets
 ------
@@ -292,34 +315,46 @@ Register contents are unchanged.
 their reset values, an access in progress is abandoned, and ERROR is
 cleared. When the reset ends, the control domain sends every configuration
 word again, so the core's configuration copy also returns to the reset
-values. The core keeps running: the working copy of an active region is
-unchanged, and tiles, templates and records in flight continue. Until every
-word has arrived again, ``STATUS.config_done`` reads 0 and tpl_ready is low.
+values. tpl_ready falls at the first rising edge of ``clk_core`` after
+``rst_ctrl_n`` falls and stays low until every word has arrived again, so a
+template offered meanwhile waits and is judged against the resent values.
+Otherwise the core keeps running. The working copy of an active region is
+unchanged, and tiles, templates and records in flight continue.
 
 When no configuration word is written in the meantime,
 ``STATUS.config_done`` reads 1 at most 50 control cycles after the release
 of either reset.
 
 A reset may start in any cycle. The first access after a reset ends may
-start in the first cycle after the release.
+start in the first cycle after the release, and a register request still
+high when ``rst_ctrl_n`` is released is served as a new access. A read of
+STATUS or TILES in the first 20 control cycles after that release may
+return 0 or any value that the core has held since 20 control cycles before
+the reset. An error event of the last ``clk_core`` cycle before
+``rst_core_n`` is asserted may be lost.
 
 Memory test
 -----------
 
-Memory test mode is entered while bist_en is high. Its rising edge abandons
-the datapath as a core reset does, but leaves the result queue and the
-region number alone: records already queued are still sent. map_ready and
-tpl_ready are low in memory test mode. Every macro's enables are held low
-for one cycle before and after its test enable changes.
+Memory test mode is entered while bist_en is high. Below, S is the first
+rising edge of ``clk_core`` that samples bist_en high, and E the first later
+edge that samples it low. Entry abandons the datapath as a core reset does,
+but leaves the result queue and the region number alone, so records already
+queued are still sent. The map and template ports can still take a beat at S
+and at S+1, and map_ready and tpl_ready are low from S+2. Such a beat is
+abandoned with its tile or template. A template whose first beat is taken at
+S advances the region number, and one taken at S+1 does not. Every macro's
+enables are held low for one cycle before and after its test enable changes.
 
-Test accesses are honoured from the eighth cycle after bist_en is first
-seen high. In each cycle with bist_men high, the macro selected by bist_sel
-is written with bist_din under bist_bm when bist_wen is high, and read when
-bist_ren is high. The read data appears on bist_dout four cycles after the
-cycle in which the read was presented at the port, and stays until the next
-read returns. A 32-bit macro returns its word in bits 31:0 with bits 63:32
-zero, takes bist_din[31:0] and bist_bm[31:0], and ignores the address bits
-above its depth.
+An access is performed at every edge from S+8 on that samples both bist_en
+and bist_men high, the last such edge before E included. The macro selected
+by bist_sel is then written with bist_din under bist_bm when bist_wen is
+high, and read when bist_ren is high. Outside memory test mode the other
+``bist_*`` inputs are ignored. The read data appears on bist_dout four
+cycles after the cycle in which the read was presented at the port, and
+stays until the next read returns. A 32-bit macro returns its word in bits
+31:0 with bits 63:32 zero, takes bist_din[31:0] and bist_bm[31:0], and
+ignores the address bits above its depth.
 
 ======== ======== ============================
 bist_sel Instance Macro
@@ -337,10 +372,12 @@ bist_sel Instance Macro
 
 Other values of bist_sel select no macro and read as zero.
 
-When bist_en falls, the macros return to functional use eight cycles later.
-The template spectra are then invalid, so a template must be loaded before
-the next tile. ``STATUS.bist`` is 1 from the cycle after bist_en is seen
-high until the macros are back in functional use.
+``STATUS.bist`` rises at S+1. At E+7 the datapath leaves reset with the
+macros back in functional use and ``STATUS.bist`` falls, and the map and
+template ports can take beats again from E+10. The template spectra are then
+invalid, so a template must be loaded before the next tile. Once bist_en
+falls, it must stay low for at least eight cycles, because the block does
+not look at it again until the exit.
 
 Concurrent requests
 -------------------
@@ -365,12 +402,12 @@ Revision 2 is made on the flight part by a change in metal only. It differs
 from revision 1 in the tile record, in the list of peaks that region records
 carry, and in the ID register.
 
-========================== ============ ============
-Item                       Revision 1   Revision 2
-========================== ============ ============
-ID                         0x464E4301   0x464E4302
-tile record, beat 0, bit 55 always 0    frame
-========================== ============ ============
+=========================== ============ ============
+Item                        Revision 1   Revision 2
+=========================== ============ ============
+ID                          0x464E4301   0x464E4302
+tile record, beat 0, bit 55 always 0     frame
+=========================== ============ ============
 
 Frame is the OR over the tile's beats 0 to 127 of (map_last XOR this is
 beat 127). It is 1 when map_last is low on the 128th beat or high on any
