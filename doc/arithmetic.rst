@@ -236,24 +236,27 @@ zero over its mask this is ``sum(t*p)``.
 A tile is overflowed when any point of its six passes leaves an engine with
 ``out_overflow`` set, or when a product of its mask or template pass wraps.
 The shifts above are set from bounds that hold for any pixels and any
-accepted template, so an overflow flag points to a fault rather than to
-unusual data.
+accepted template that sums to zero over its mask, so with such a template
+an overflow flag points to a fault rather than to unusual data. Other
+templates can overflow. At ``FFT_WIDTH`` 13, a one-pixel mask whose value is
+255 or -256 overflows on about 1% of tiles whose pixels are each 0 or 255.
 
 Word-length analysis
 --------------------
 
 The width was chosen by running the model against float64 on three kinds of
-tile, with 20 random tiles of each kind for every ``W``. A flat tile has
-pixels of mean 128 and sigma 20, a dark tile mean 20 and sigma 5, and a
-half-shadowed tile is dark in its left half and flat in its right half. The
-template is a 16 x 16 cut at a random offset of the same tile, with its mean
-removed and its rounding residue taken off its largest pixels so that it
-sums to zero, and the mask is full (``n = 256``). E rms is the relative
-error of ``E`` over the 256 offsets of every tile, E max its largest value,
-and c rms the error of ``c`` relative to ``c`` at the true offset. Ranked
-first counts the tiles whose best scored offset, with the reset value of
-FLOOR, is the offset the template was cut from. The rows marked halving
-rerun the mask passes with halving at every stage, as first planned.
+tile of uncorrelated noise, with 20 random tiles of each kind for every
+``W``. A flat tile has pixels of mean 128 and sigma 20, a dark tile mean 20
+and sigma 5, and a half-shadowed tile is dark in its left half and flat in
+its right half. The template is a 16 x 16 cut at a random offset of the same
+tile, with its mean removed and its rounding residue taken off its largest
+pixels so that it sums to zero, and the mask is full (``n = 256``). E rms is
+the relative error of ``E`` over the 256 offsets of every tile, E max its
+largest value, and c rms the error of ``c`` relative to ``c`` at the true
+offset. Ranked first counts the tiles whose best scored offset, with the
+reset value of FLOOR, is the offset the template was cut from. The rows
+marked halving rerun the mask passes with halving at every stage, as first
+planned.
 
 Both tables are printed by ``python3 model/wordlength.py`` (seed 2024, 20
 trials).
@@ -287,11 +290,28 @@ halving     half  15 3.353    61.034   0.0317   11 of 20     0
 halving     half  16 2.210    31.658   0.0150   15 of 20     0
 =========== ===== == ======== ======== ======== ============ ========
 
-``W = 16`` is the only width that ranks the true offset first on every
-tile, so ``FFT_WIDTH`` must be 16. The flat tile ranks correctly at every
-width. At 15 bits seven of the 20 half-shadowed tiles miss, and six of
-those lose their peak to an offset with ``dx = 0``, whose window lies wholly
-in the dark half and whose ``E`` comes out far too small.
+On these uncorrelated tiles ``W = 16`` is the only width that ranks the true
+offset first on all of them, so ``FFT_WIDTH`` must be 16. The flat tile
+ranks correctly at every width. At 15 bits seven of the 20 half-shadowed
+tiles miss, and six of those lose their peak to an offset with ``dx = 0``,
+whose window lies wholly in the dark half and whose ``E`` comes out far too
+small.
+
+Terrain is correlated, and on dark terrain 16 bits do not always suffice.
+The model was also run on 100 regions of 3 x 3 tiles on maps of 64 x 64
+pixels. A dark map has a texture of white noise smoothed by a 3 x 3 box
+(gain 2.2) plus 0.4 of unsmoothed noise and six Gaussian blobs of radius 3
+to 12 pixels, scaled to mean 20 and sigma 5. A flat map has mean 128 and
+sigma 20, and a half-shadowed map is dark in the left half of every 32-pixel
+band. Each region's template is a 16 x 16 cut from its map with a full mask,
+prepared as above, and FLOOR keeps its reset value. On dark maps the region
+record's first peak is the true offset in 69 of 100 regions at 16 bits (7,
+11 and 16 at 13, 14 and 15 bits), and the tile that holds it gives it as its
+best offset in 85 of 100. Half-shadowed maps give 80 of 100 at 16 bits and
+flat maps 100 of 100, while exact arithmetic ranks the true offset first in
+every region of all three. Most misses lie far from the true offset, where a
+window of moderate correlation whose ``E`` comes out far too small outranks
+the exact match.
 
 The energy of a dark tile is the hard case, because ``S1**2`` is about 470
 times ``E``. With halving mask passes the DC bin is divided by 1,024 and
