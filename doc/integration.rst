@@ -153,12 +153,13 @@ reg_*                    clk_ctrl  10.0 ns           10.0 ns      func, mbist
 bist_*                   clk_core  half the period   the same     func, mbist
 scan_in, scan_out [0:5]  clk_core  40% of the period the same     every mode
 scan_in, scan_out [6:7]  clk_ctrl  40% of the period the same     every mode
-scan_en, test_mode       both      40% of the period              every mode
 ======================== ========= ================= ============ =============
 
-Minimum delays are 0 ns throughout. In shift mode the map, template,
-result, register and memory test ports are held still by the tester and
-are bounded to 8.333 ns with no hold check.
+``scan_en`` and ``test_mode`` are held constant by case analysis in every
+mode, at the values of the Modes table below, and are not timed. Minimum
+delays are 0 ns throughout. In shift mode the map, template, result,
+register and memory test ports are held still by the tester and are bounded
+to 8.333 ns with no hold check.
 
 Modes
 -----
