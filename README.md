@@ -133,9 +133,14 @@ slack ran on the release base through the check's own procedures and on
 made-up inputs; in the full checks of the release no endpoint tied, so it
 has not yet run inside one (run handoff). The close
 stage repeats about 40 lines of the repair round's routing steps rather
-than sharing them. The cell count is 30% above the planned 32,000, because
-the word-length analysis needs 16-bit words and the multipliers map larger
-than the plan assumed. Surviving mutants are listed in doc/verification.rst.
+than sharing them. The match is weaker on dark terrain than on the noise
+tiles that set the word length. On correlated dark maps the reference model
+ranks the true offset first in 69 of 100 regions at 16 bits, and on
+half-shadowed maps in 80 of 100, where exact arithmetic ranks it first in
+all (Word-length analysis in the Arithmetic chapter). The cell count is
+30% above the planned 32,000, because the word-length analysis needs 16-bit
+words and the multipliers map larger than the plan assumed. Surviving
+mutants are listed in doc/verification.rst.
 
 ## Building and testing
 
