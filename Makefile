@@ -24,8 +24,8 @@ pdn_digest := $(call digest,flow/pdn.tcl,$(scan_digest))
 spares_digest := $(call digest,flow/spares.tcl,$(pdn_digest))
 place_digest := $(call digest,flow/place.tcl flow/scan_chains.tcl flow/wire.tcl $(SDC),$(spares_digest))
 detail_digest := $(call digest,flow/detail.tcl,$(place_digest))
-timing_digest := $(call digest,flow/report.tcl flow/wire.tcl $(SDC),$(place_digest))
-timing_detail_digest := $(call digest,flow/report.tcl flow/wire.tcl $(SDC),$(detail_digest))
+timing_digest := $(call digest,flow/report.tcl flow/wire.tcl scripts/port_timing.py $(SDC),$(place_digest))
+timing_detail_digest := $(call digest,flow/report.tcl flow/wire.tcl scripts/port_timing.py $(SDC),$(detail_digest))
 
 # a stamp without its output does not count
 $(if $(wildcard $(OUT)/synth.v),,$(shell rm -f $(STAMPS)/synth.*))
@@ -66,9 +66,10 @@ $(STAMPS)/detail.$(detail_digest): | $(STAMPS)/place.$(place_digest)
 	$(call run,detail,$(OPENROAD) flow/detail.tcl,$(detail_digest))
 
 # setup at the slow corner in every mode, one session at a time
-# The reports fail on a constraint that names nothing, and on an endpoint that
-# no mode constrains. Shift mode leaves the memory test entry registers to the
-# other two modes, as signoff allows.
+# The reports fail on a constraint that names nothing, on an endpoint that no
+# mode constrains, and on a port whose setup or hold no mode of its budget
+# times. Shift mode leaves the memory test entry registers to the other two
+# modes, as signoff allows.
 report = for mode in $(MODES); do \
 	  STAGE=$(1) MODE=$$mode $(OPENROAD) flow/report.tcl > $(OUT)/reports/$(1)_$$mode.txt 2>&1 || exit 1; \
 	  grep -H "worst slack\|^tns" $(OUT)/reports/$(1)_$$mode.txt; \
@@ -78,6 +79,7 @@ report = for mode in $(MODES); do \
 	    $(OUT)/reports/$(1)_$$mode.txt | sort -u; \
 	done | sort | uniq -c | awk '$$1 == $(words $(MODES)) {print $$2}'); \
 	if [ -n "$$untimed" ]; then echo "unconstrained in every mode:" $$untimed; exit 1; fi; \
+	python3 scripts/port_timing.py $(foreach mode,$(MODES),$(mode)=$(OUT)/reports/$(1)_$(mode).txt) || exit 1; \
 	! grep -H "WARNING STA-[0-9]*.*not found\|no valid objects" $(OUT)/reports/$(1)_*.txt
 
 timing: $(STAMPS)/timing.$(timing_digest)

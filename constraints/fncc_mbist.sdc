@@ -1,8 +1,9 @@
 create_clock -name clk_core -period 8.333 [get_ports clk_core]
 create_clock -name clk_ctrl -period 20.0 [get_ports clk_ctrl]
 
-# memory test mode reaches the SRAMs through their test ports, with scan off
-set_case_analysis 1 [get_ports bist_en]
+# memory test with scan off
+# bist_en is left free, so that its rise into memory test and its fall out of
+# it are timed with its budget at the bist_port registers
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -315,9 +315,11 @@ Register contents are unchanged.
 their reset values, an access in progress is abandoned, and ERROR is
 cleared. When the reset ends, the control domain sends every configuration
 word again, so the core's configuration copy also returns to the reset
-values. tpl_ready falls at the first rising edge of ``clk_core`` after
-``rst_ctrl_n`` falls and stays low until every word has arrived again, so a
-template offered meanwhile waits and is judged against the resent values.
+values. tpl_ready falls within four ``clk_core`` cycles after ``rst_ctrl_n``
+falls and stays low until every word has arrived again, so a template
+offered meanwhile waits and is judged against the resent values. A template
+whose first beat is taken before tpl_ready falls uses the configuration
+from before the reset.
 Otherwise the core keeps running. The working copy of an active region is
 unchanged, and tiles, templates and records in flight continue.
 

@@ -206,7 +206,7 @@ Mode  Constraints                      Case analysis                      Clocks
 ===== ================================ ================================== ===================
 func  fncc_func.sdc                    test_mode 0, scan_en 0, bist_en 0  core 120, control 50 MHz
 shift fncc_shift.sdc                   test_mode 1, scan_en 1             both 25 MHz
-mbist fncc_mbist.sdc                   bist_en 1, test_mode 0, scan_en 0  core 120, control 50 MHz
+mbist fncc_mbist.sdc                   test_mode 0, scan_en 0             core 120, control 50 MHz
 ===== ================================ ================================== ===================
 
 Every functional flip-flop is on one of eight scan chains, and so is every spare flip-flop that a change has taken. No chain mixes the two clock

@@ -325,22 +325,34 @@ Control registers
 
 ``control_regs`` holds the registers of the interface chapter on
 ``clk_ctrl`` and keeps the core's configuration copy (``cfg_width``,
-``cfg_height``, ``cfg_floor``, ``cfg_mask_min``) on ``clk_core``. One word
-at a time crosses to the core: the control side loads a holding register
-without reset, raises its request a cycle later, and the core takes the word
-under the request after ``sync_2ff``. The acknowledge returns through
-``sync_2ff``. Status crosses back the same way, continuously, with the error
-events gathered since the last word.
+``cfg_height``, ``cfg_floor``, ``cfg_mask_min``) on ``clk_core``. REGION,
+FLOOR and MASK_MIN cross to the core together, 53 bits in one handshake:
+the control side loads a holding register without reset, raises its
+request a cycle later, and the core takes all three words under the request
+after ``sync_2ff``. The acknowledge returns through ``sync_2ff``. A write
+sets a pending flag, and the next handshake starts as soon as the last one
+has ended, so a written value waits for at most the handshake in flight and
+its own, about 14 control cycles in all. Status crosses back the same way,
+continuously, with the error events gathered since the last word.
 
-Each word carries a restart bit, set on the first word after a reset of the
-control domain or after the core reports that it has lost its copy. The
-restart bit clears the core's record of received words. ``cfg_done`` is
-high when all three words have been received since the last core reset or
-restart, and it is reported back as ``STATUS.config_done``. After either
+``cfg_done`` is high once a handshake has been taken since the last reset
+of either domain, and it is reported back as ``STATUS.config_done``. The
+core sees the control reset through its own ``reset_sync``
+(``u_ctrl_reset_core``), whose output falls asynchronously as
+``rst_ctrl_n`` is asserted, followed by ``sync_2ff``
+(``u_ctrl_running_sync``), whose output ``ctrl_running`` falls within three
+``clk_core`` edges of the assertion. While ``ctrl_running`` is low the core
+takes no handshake and holds ``cfg_done`` low, and it clears its received
+flag. A request that the reset cut short can leave the request synchronizer
+only before the flag is cleared, so it never counts as received. The
+sequencer's ``tpl_allow`` is gated by ``cfg_done`` after its register, so
+tpl_ready falls at the third or fourth ``clk_core`` edge after the
+assertion.
+After either
 reset, each side waits three cycles of its own clock before its first
 request, because its synchronized acknowledge reads low for two cycles even
-when the other side still holds it high. The control side resends all three
-words when the status shows ``config_done`` low in two status words
+when the other side still holds it high. The control side sends the words
+again when the status shows ``config_done`` low in two status words
 received after its last round.
 
 Memory test port
@@ -402,12 +414,12 @@ memory test in mid-tile         the datapath is held in reset, the sequencer dro
                                 flush, and the result queue, a region record already handed
                                 over and the region number are kept
 core reset alone                every core unit resets, the core reports ``config_done`` low,
-                                the control side resends all three words, and ``tpl_allow``
+                                the control side sends the words again, and ``tpl_allow``
                                 waits for ``cfg_done``
-control reset alone             the registers take their reset values, the first word after the
-                                reset carries the restart bit, so the core copy returns to the
-                                reset values and ``cfg_done`` is low until all three words have
-                                arrived, and the passes in flight continue
+control reset alone             the registers take their reset values, ``cfg_done`` falls at
+                                the assertion and rises when the words sent after the release
+                                are taken, so the core copy returns to the reset values, and the
+                                passes in flight continue
 reset during a crossing         the holding register keeps its word, so the other side takes
                                 either the old word or the complete new one
 access right after a reset      the access waits for ``reg_ack``, which rises once the

@@ -1,17 +1,17 @@
 --- a/rtl/control_regs.v
 +++ b/rtl/control_regs.v
-@@ -36,7 +36,7 @@
+@@ -37,7 +37,7 @@
      localparam [5:0]  ADDR_ERROR    = 6'h05;
      localparam [5:0]  ADDR_TILES    = 6'h06;
  
 -    localparam [31:0] ID_VALUE      = 32'h464E4301;
 +    localparam [31:0] ID_VALUE      = 32'h464E4302;
  
-     localparam [1:0]  WORD_REGION   = 2'd0;
-     localparam [1:0]  WORD_FLOOR    = 2'd1;
+     function [5:0] clamp_tiles;
+         input [5:0] value;
 --- a/rtl/fncc.v
 +++ b/rtl/fncc.v
-@@ -620,6 +620,7 @@
+@@ -629,6 +629,7 @@
      wire [4:0]   pick_tile_y;
      wire         pick_final;
      wire         pick_overflow;
@@ -19,7 +19,7 @@
      wire [7:0]   pick_region;
      wire [31:0]  pick_floor;
      wire         read_grant;
-@@ -655,6 +656,7 @@
+@@ -664,6 +665,7 @@
          .tile_region   (pick_region),
          .tile_final    (pick_final),
          .tile_overflow (pick_overflow),
@@ -27,7 +27,7 @@
          .read_grant    (read_grant),
          .read_en       (picker_read_en),
          .read_addr     (picker_read_addr),
-@@ -702,6 +704,7 @@
+@@ -711,6 +713,7 @@
          .cfg_done          (cfg_done),
          .tile_allow        (tile_allow),
          .tile_start        (tile_start),
@@ -35,7 +35,7 @@
          .tpl_allow         (tpl_allow),
          .tpl_start         (tpl_start),
          .tpl_done          (tpl_done),
-@@ -759,6 +762,7 @@
+@@ -768,6 +771,7 @@
          .pick_tile_y       (pick_tile_y),
          .pick_final        (pick_final),
          .pick_overflow     (pick_overflow),
@@ -50,7 +50,7 @@
      output reg          tile_allow,
      input  wire         tile_start,
 +    input  wire         tile_frame,
-     output reg          tpl_allow,
+     output wire         tpl_allow,
      input  wire         tpl_start,
      input  wire         tpl_done,
 @@ -75,6 +76,7 @@
@@ -61,7 +61,7 @@
      output wire [7:0]   pick_region,
      output wire [31:0]  pick_floor,
      output wire         read_grant,
-@@ -125,6 +127,7 @@
+@@ -126,6 +128,7 @@
      reg  [4:0]  slot_y [0:1];
      reg  [1:0]  slot_final;
      reg  [1:0]  slot_overflow;
@@ -69,7 +69,7 @@
      reg         pick_slot;
  
      // row engine and buffers
-@@ -177,6 +180,7 @@
+@@ -178,6 +181,7 @@
      assign flush         = hold;
      assign busy          = (in_flight != 2'd0) | (template_phase != TEMPLATE_IDLE);
      assign pick_overflow = slot_overflow[pick_slot];
@@ -77,7 +77,7 @@
      assign pick_region   = region_number;
      assign pick_floor    = work_floor;
      assign read_grant    = ~normalizer_busy & ~hold;
-@@ -471,6 +475,11 @@
+@@ -475,6 +479,11 @@
          end
      end
  
@@ -89,7 +89,7 @@
      // tile tags and overflow
      always @(posedge clk) begin
          if (tile_start) begin
-@@ -483,6 +492,7 @@
+@@ -487,6 +496,7 @@
          if (!rst_n) begin
              slot_final    <= 2'b00;
              slot_overflow <= 2'b00;
@@ -97,7 +97,7 @@
              row_tag_slot  <= 2'b00;
              row_tag_tile  <= 2'b00;
              row_tag_head  <= 1'b0;
-@@ -497,6 +507,7 @@
+@@ -501,6 +511,7 @@
              pick_final    <= 1'b0;
          end else if (hold) begin
              slot_overflow <= 2'b00;
@@ -105,7 +105,7 @@
              row_tag_tile  <= 2'b00;
              row_tag_head  <= 1'b0;
              row_tag_tail  <= 1'b0;
-@@ -507,6 +518,10 @@
+@@ -511,6 +522,10 @@
              if (tile_start) begin
                  slot_final[tile_slot]    <= final_tile;
                  slot_overflow[tile_slot] <= 1'b0;

@@ -3,6 +3,7 @@ module control_regs (
     input  wire        ctrl_rst_n,
     input  wire        clk_core,
     input  wire        core_rst_n,
+    input  wire        ctrl_rst_core_n,
 
     input  wire        reg_req,
     output reg         reg_ack,
@@ -38,10 +39,6 @@ module control_regs (
 
     localparam [31:0] ID_VALUE      = 32'h464E4301;
 
-    localparam [1:0]  WORD_REGION   = 2'd0;
-    localparam [1:0]  WORD_FLOOR    = 2'd1;
-    localparam [1:0]  WORD_MASK_MIN = 2'd2;
-
     function [5:0] clamp_tiles;
         input [5:0] value;
         begin
@@ -71,8 +68,7 @@ module control_regs (
     reg  [10:0] seen_tiles;
 
     // configuration sender state
-    reg  [2:0]  cfg_pending;
-    reg         cfg_restart_pending;
+    reg         cfg_pending;
     reg         cfg_round;
     reg         cfg_loaded;
     reg         cfg_req;
@@ -81,9 +77,7 @@ module control_regs (
 
     // crossing holding registers, no reset so a reset on the sending
     // side cannot change a word that the other side is still sampling
-    reg  [1:0]  cfg_hold_index;
-    reg         cfg_hold_restart;
-    reg  [31:0] cfg_hold_data;
+    reg  [52:0] cfg_hold_data;
 
     reg  [4:0]  status_hold_flags;
     reg  [10:0] status_hold_tiles;
@@ -109,13 +103,12 @@ module control_regs (
     wire        cfg_idle;
     wire        cfg_start;
     wire        resend;
-    reg  [1:0]  cfg_next_index;
-    reg  [31:0] cfg_next_data;
 
     wire        cfg_req_seen;
+    wire        ctrl_running;
     wire        cfg_take;
     reg         cfg_ack;
-    reg  [2:0]  cfg_received;
+    reg         cfg_received;
     wire        status_ack_seen;
     wire        core_ready;
     wire        status_start;
@@ -237,24 +230,11 @@ module control_regs (
         .q     (cfg_ack_seen)
     );
 
-    always @(*) begin
-        if (cfg_pending[0]) begin
-            cfg_next_index = WORD_REGION;
-            cfg_next_data  = region_word;
-        end else if (cfg_pending[1]) begin
-            cfg_next_index = WORD_FLOOR;
-            cfg_next_data  = floor_value;
-        end else begin
-            cfg_next_index = WORD_MASK_MIN;
-            cfg_next_data  = mask_min_word;
-        end
-    end
-
     // the synchronized acknowledge reads low for two cycles after a reset
     // even when the core still holds it high, so the sender waits first
     assign ctrl_ready = (ctrl_settle == 2'd3);
     assign cfg_idle   = ~cfg_req & ~cfg_loaded & ~cfg_ack_seen & ctrl_ready;
-    assign cfg_start  = cfg_idle & (|cfg_pending);
+    assign cfg_start  = cfg_idle & cfg_pending;
 
     // a core that has lost its copy reports config_done low, and two status
     // words after the last round are needed to be sure the report is new
@@ -268,44 +248,32 @@ module control_regs (
         end
     end
 
+    // all three words cross in every handshake, so that a write waits for
+    // at most the handshake in flight and its own
     always @(posedge clk_ctrl) begin
         if (cfg_start) begin
-            cfg_hold_index   <= cfg_next_index;
-            cfg_hold_restart <= cfg_restart_pending;
-            cfg_hold_data    <= cfg_next_data;
+            cfg_hold_data <= {mask_min, floor_value, region_height, region_width};
         end
     end
 
     always @(posedge clk_ctrl or negedge ctrl_rst_n) begin
         if (!ctrl_rst_n) begin
-            cfg_pending         <= 3'b111;
-            cfg_restart_pending <= 1'b1;
-            cfg_round           <= 1'b1;
-            cfg_loaded          <= 1'b0;
-            cfg_req             <= 1'b0;
-            status_age          <= 2'd0;
+            cfg_pending <= 1'b1;
+            cfg_round   <= 1'b1;
+            cfg_loaded  <= 1'b0;
+            cfg_req     <= 1'b0;
+            status_age  <= 2'd0;
         end else begin
+            if (resend | write_region | write_floor | write_mask_min) begin
+                cfg_pending <= 1'b1;
+            end else if (cfg_start) begin
+                cfg_pending <= 1'b0;
+            end
+
             if (resend) begin
-                cfg_pending         <= 3'b111;
-                cfg_restart_pending <= 1'b1;
-                cfg_round           <= 1'b1;
-            end else begin
-                if (cfg_start) begin
-                    cfg_pending[cfg_next_index] <= 1'b0;
-                    cfg_restart_pending         <= 1'b0;
-                end
-                if (write_region) begin
-                    cfg_pending[WORD_REGION] <= 1'b1;
-                end
-                if (write_floor) begin
-                    cfg_pending[WORD_FLOOR] <= 1'b1;
-                end
-                if (write_mask_min) begin
-                    cfg_pending[WORD_MASK_MIN] <= 1'b1;
-                end
-                if (cfg_round & cfg_idle & ~(|cfg_pending)) begin
-                    cfg_round <= 1'b0;
-                end
+                cfg_round <= 1'b1;
+            end else if (cfg_round & cfg_idle & ~cfg_pending) begin
+                cfg_round <= 1'b0;
             end
 
             cfg_loaded <= cfg_start;
@@ -331,38 +299,45 @@ module control_regs (
         .q     (cfg_req_seen)
     );
 
-    assign cfg_take = cfg_req_seen & ~cfg_ack;
-    assign cfg_done = &cfg_received;
+    // The control reset reaches the core through its own reset_sync, whose
+    // output falls asynchronously, so it is synchronized again before it
+    // gates anything here. It falls within three edges of the assertion and
+    // stays low for at least two, so a request that the reset cut short is
+    // taken, if at all, before the received flag is cleared.
+    sync_2ff u_ctrl_running_sync (
+        .clk   (clk_core),
+        .rst_n (core_rst_n),
+        .d     (ctrl_rst_core_n),
+        .q     (ctrl_running)
+    );
+
+    assign cfg_take = cfg_req_seen & ~cfg_ack & ctrl_running;
+    assign cfg_done = cfg_received & ctrl_running;
 
     always @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
             cfg_ack      <= 1'b0;
-            cfg_received <= 3'b000;
+            cfg_received <= 1'b0;
             cfg_width    <= 6'd32;
             cfg_height   <= 6'd32;
             cfg_floor    <= 32'h00000100;
             cfg_mask_min <= 9'd32;
-        end else if (cfg_take) begin
-            cfg_ack <= 1'b1;
-            if (cfg_hold_restart) begin
-                cfg_received <= 3'b001 << cfg_hold_index;
-            end else begin
-                cfg_received[cfg_hold_index] <= 1'b1;
+        end else begin
+            if (!ctrl_running) begin
+                cfg_received <= 1'b0;
+            end else if (cfg_take) begin
+                cfg_received <= 1'b1;
             end
-            case (cfg_hold_index)
-                WORD_REGION: begin
-                    cfg_width  <= cfg_hold_data[5:0];
-                    cfg_height <= cfg_hold_data[13:8];
-                end
-                WORD_FLOOR: begin
-                    cfg_floor <= cfg_hold_data;
-                end
-                default: begin
-                    cfg_mask_min <= cfg_hold_data[8:0];
-                end
-            endcase
-        end else if (!cfg_req_seen) begin
-            cfg_ack <= 1'b0;
+
+            if (cfg_take) begin
+                cfg_ack      <= 1'b1;
+                cfg_width    <= cfg_hold_data[5:0];
+                cfg_height   <= cfg_hold_data[11:6];
+                cfg_floor    <= cfg_hold_data[43:12];
+                cfg_mask_min <= cfg_hold_data[52:44];
+            end else if (!cfg_req_seen) begin
+                cfg_ack <= 1'b0;
+            end
         end
     end
 

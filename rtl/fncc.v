@@ -52,6 +52,7 @@ module fncc #(
     // resets
     wire core_rst_n;
     wire ctrl_rst_n;
+    wire ctrl_rst_core_n;
     wire datapath_rst_n;
     wire bist_hold;
     wire bist_active;
@@ -68,6 +69,13 @@ module fncc #(
         .rst_in_n  (rst_ctrl_n),
         .test_mode (test_mode),
         .rst_out_n (ctrl_rst_n)
+    );
+
+    reset_sync u_ctrl_reset_core (
+        .clk       (clk_core),
+        .rst_in_n  (rst_ctrl_n),
+        .test_mode (test_mode),
+        .rst_out_n (ctrl_rst_core_n)
     );
 
     // control registers
@@ -90,6 +98,7 @@ module fncc #(
         .ctrl_rst_n        (ctrl_rst_n),
         .clk_core          (clk_core),
         .core_rst_n        (core_rst_n),
+        .ctrl_rst_core_n   (ctrl_rst_core_n),
         .reg_req           (reg_req),
         .reg_ack           (reg_ack),
         .reg_write         (reg_write),

@@ -13,7 +13,7 @@ module pass_sequencer #(
 
     output reg          tile_allow,
     input  wire         tile_start,
-    output reg          tpl_allow,
+    output wire         tpl_allow,
     input  wire         tpl_start,
     input  wire         tpl_done,
     input  wire         tpl_refused,
@@ -115,6 +115,7 @@ module pass_sequencer #(
     reg         region_counted;
     reg         region_filled;
     reg         refused;
+    reg         tpl_admit;
     reg  [4:0]  tile_x;
     reg  [4:0]  tile_y;
     reg  [1:0]  in_flight;
@@ -214,12 +215,15 @@ module pass_sequencer #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tile_allow <= 1'b0;
-            tpl_allow  <= 1'b0;
+            tpl_admit  <= 1'b0;
         end else begin
             tile_allow <= ~hold & tpl_valid & ~region_filled & (row_phase == 2'd0) & ~row_entering & ~row_busy & row_target_free & room & ~tile_start;
-            tpl_allow  <= ~hold & cfg_done & ~region_active & ~records_waiting & datapath_idle & ~tpl_start;
+            tpl_admit  <= ~hold & cfg_done & ~region_active & ~records_waiting & datapath_idle & ~tpl_start;
         end
     end
+
+    // a control reset lowers tpl_ready one cycle after cfg_done falls
+    assign tpl_allow = tpl_admit & cfg_done;
 
     // passes
     always @(posedge clk or negedge rst_n) begin

@@ -51,7 +51,7 @@ reason = "four-phase request and acknowledge between clk_ctrl and clk_core, each
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control_regs.cfg_hold_data", "u_control_regs.cfg_hold_index", "u_control_regs.cfg_hold_restart"]
+from = ["u_control_regs.cfg_hold_data"]
 reason = "configuration word held without reset while the request is up; the core loads it under its synchronized request"
 
 [[crossing]]
