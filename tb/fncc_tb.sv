@@ -12,6 +12,12 @@ module fncc_tb;
   localparam int INTERVAL_LIMIT = 4400;
   localparam int STATUS_LAG = 20;
   localparam int CONFIG_RESTORE = 50;
+  localparam int CONFIG_LAG_OFFER = 22;
+
+  // bench-made plan entries, template and image
+  localparam int BENCH_REGION = 16;
+  localparam int BENCH_TEMPLATE = 31;
+  localparam int BENCH_IMAGE = MAP_WORDS - 128;
 
   localparam logic [5:0] ADDR_ID = 6'h00;
   localparam logic [5:0] ADDR_REGION = 6'h01;
@@ -321,6 +327,17 @@ module fncc_tb;
   int bist_checked = 0;
 
   realtime release_at = 0.0;
+  realtime core_edge_at = 0.0;
+  realtime template_first_at [MAX_REGIONS];
+
+  // tpl_ready around a control reset
+  int ctrl_low_edges = 0;
+  int ctrl_low_ready = 0;
+  realtime ready_after_ctrl = -1.0;
+
+  // write chain
+  bit chain_acked = 1'b0;
+  realtime chain_acked_at = 0.0;
 
   // What the core reports, with the time from which the report is certain.
   // A field is unknown while the Interface chapter leaves its timing open.
@@ -364,6 +381,15 @@ module fncc_tb;
     fields_unknown();
     ctrl_epoch++;
     ctrl_reset_seen = 1'b1;
+    ctrl_low_edges = 0;
+    ctrl_low_ready = 0;
+  end
+
+  always @(posedge rst_ctrl_n) begin
+    ready_after_ctrl = -1.0;
+    if (ctrl_low_ready > 0)
+      note($sformatf("tpl_ready high at %0d of %0d core edges of the control reset",
+                     ctrl_low_ready, ctrl_low_edges - 1));
   end
 
   // map agent
@@ -508,6 +534,79 @@ module fncc_tb;
     end
   endfunction
 
+  // bench-made regions
+
+  function automatic void bench_region(int region, logic [31:0] floor, logic [31:0] mask_min,
+                                       int template, bit refused);
+    plan_mem[8 * region] = 32'h00000101;
+    plan_mem[8 * region + 1] = floor;
+    plan_mem[8 * region + 2] = mask_min;
+    plan_mem[8 * region + 3] = 32'(template);
+    plan_mem[8 * region + 4] = 32'(BENCH_IMAGE);
+    plan_mem[8 * region + 5] = 32'(EXP_WORDS - 11 * (MAX_REGIONS - region));
+    plan_mem[8 * region + 6] = 32'h00000101;
+    plan_mem[8 * region + 7] = {31'd0, refused};
+  endfunction
+
+  // full mask under floor 0xffffffff: empty tile, no peak
+  function automatic void bench_empty_records(int region, int number);
+    int base;
+    base = record_base(region);
+    exp_mem[base] = {4'h1, 3'b000, 1'b1, 6'd0, 5'd0, 5'd0, 8'(number), 32'd0};
+    exp_mem[base + 1] = {4'h1, 60'd0};
+    exp_mem[base + 2] = {4'h2, 1'b0, 3'd0, 16'd0, 8'(number), 16'd0, 16'd1};
+    for (int beat = 0; beat < 8; beat++)
+      exp_mem[base + 3 + beat] = {4'h3, 60'd0};
+  endfunction
+
+  function automatic int mask_count(int template);
+    int count;
+    count = 0;
+    for (int beat = 0; beat < 128; beat++)
+      count += int'(tpl_mem[128 * template + beat][15]) + int'(tpl_mem[128 * template + beat][31]);
+    return count;
+  endfunction
+
+  // zero-sum masked values, noise elsewhere
+  function automatic void bench_sparse_template(int template, int count);
+    logic [15:0] half;
+    int masked;
+    int value;
+    masked = 0;
+    for (int pixel = 0; pixel < 256; pixel++) begin
+      if (pixel % 25 == 3 && masked < count) begin
+        value = (masked % 2 == 0 ? 1 : -1) * (20 + 3 * (masked / 2));
+        half = {1'b1, 6'd0, 9'(value)};
+        masked++;
+      end
+      else begin
+        half = {1'b0, 6'd0, 9'(pixel * 37 + 11)};
+      end
+      tpl_mem[128 * template + pixel / 2][16 * (pixel % 2) +: 16] = half;
+    end
+  endfunction
+
+  // mean 128, sigma 20
+  function automatic void bench_flat_image();
+    logic [63:0] state;
+    int sum;
+    int pixel;
+    state = 64'h2545f4914f6cdd1d;
+    for (int word = 0; word < 128; word++)
+      for (int index = 0; index < 8; index++) begin
+        sum = 0;
+        for (int draw = 0; draw < 12; draw++) begin
+          state = state ^ (state << 13);
+          state = state ^ (state >> 7);
+          state = state ^ (state << 17);
+          sum += int'(state[63:56]);
+        end
+        pixel = 128 + (sum - 1530) * 20 / 256;
+        pixel = pixel < 0 ? 0 : (pixel > 255 ? 255 : pixel);
+        map_mem[BENCH_IMAGE + word][8 * index +: 8] = 8'(pixel);
+      end
+  endfunction
+
   // reported fields
 
   function automatic void field_set(int index, int value);
@@ -542,6 +641,19 @@ module fncc_tb;
         fail("tpl_ready high while the core is in reset");
       if (res_valid)
         fail("res_valid high while the core is in reset");
+    end
+
+    // control reset, first edge exempt
+    if (!rst_ctrl_n) begin
+      ctrl_low_edges++;
+      if (ctrl_low_edges >= 2 && tpl_ready && rst_core_n) begin
+        if (ctrl_low_ready == 0)
+          fail("tpl_ready high while rst_ctrl_n is low");
+        ctrl_low_ready++;
+      end
+    end
+    else if (tpl_ready && rst_core_n && ready_after_ctrl < 0.0) begin
+      ready_after_ctrl = $realtime;
     end
 
     // memory test mode closes the input ports
@@ -609,6 +721,7 @@ module fncc_tb;
       tpl_beats_total++;
       if (tpl_busy) begin
         if (tpl_job_beats == 0) begin
+          template_first_at[tpl_job.region] = $realtime;
           map_closed = 1'b1;
           field_set(FIELD_REGION_ACTIVE, 1);
           field_set(FIELD_TPL_VALID, 0);
@@ -732,6 +845,7 @@ module fncc_tb;
       core_release_edges++;
     else
       core_release_edges = 0;
+    core_edge_at = $realtime;
   end
 
   // memory test model
@@ -895,6 +1009,29 @@ module fncc_tb;
     end
   endtask
 
+  // ctrl edge nearest a fraction of a core period
+  task automatic wait_core_phase(real fraction);
+    real phase;
+    real distance;
+    real best;
+    int delay;
+    @(negedge clk_ctrl);
+    phase = $realtime - core_edge_at;
+    best = core_period_ns;
+    delay = 0;
+    for (int step = 0; step < 10; step++) begin
+      distance = phase + step * ctrl_period_ns - fraction * core_period_ns;
+      distance = distance - core_period_ns * $floor(distance / core_period_ns);
+      if (distance > core_period_ns / 2.0)
+        distance = core_period_ns - distance;
+      if (distance < best) begin
+        best = distance;
+        delay = step;
+      end
+    end
+    repeat (delay) @(negedge clk_ctrl);
+  endtask
+
   task automatic wait_map_stalled(int cycles, int limit);
     int waited;
     waited = 0;
@@ -977,6 +1114,43 @@ module fncc_tb;
     reg_read_word(address, data);
     if (data !== expected)
       fail($sformatf("%s: address %02h reads %08h, expected %08h", what, address, data, expected));
+  endtask
+
+  task automatic reg_write_chain(logic [5:0] addresses [$], logic [31:0] values [$], int watched);
+    int waited;
+    chain_acked = 1'b0;
+    for (int index = 0; index < addresses.size(); index++) begin
+      reg_write = 1'b1;
+      reg_addr = addresses[index];
+      reg_wdata = values[index];
+      reg_req = 1'b1;
+      waited = 0;
+      do begin
+        @(negedge clk_ctrl);
+        if (++waited > 400) begin
+          fail($sformatf("no reg_ack for write %0d of a chain", index));
+          reg_req = 1'b0;
+          return;
+        end
+      end while (!reg_ack);
+      if (index == watched) begin
+        // ack rose at the previous rising edge
+        chain_acked_at = $realtime - ctrl_period_ns / 2.0;
+        chain_acked = 1'b1;
+      end
+      reg_req = 1'b0;
+      reg_write = 1'b0;
+      reg_addr = ~addresses[index];
+      reg_wdata = ~values[index];
+      waited = 0;
+      do begin
+        @(negedge clk_ctrl);
+        if (++waited > 400) begin
+          fail("reg_ack stayed high after reg_req fell");
+          return;
+        end
+      end while (reg_ack);
+    end
   endtask
 
   // status poller
@@ -1075,6 +1249,24 @@ module fncc_tb;
     if ((data & ST_CONFIG_DONE) == 32'd0)
       fail($sformatf("%s: STATUS reads %08h, config_done still low %0d control cycles after the release",
                      what, data, CONFIG_RESTORE));
+  endtask
+
+  // config_done 0 read: tpl_ready low until a lag before it
+  task automatic expect_ready_after_restore(string what);
+    logic [31:0] data;
+    realtime started;
+    realtime missing_until;
+    missing_until = release_at;
+    do begin
+      started = $realtime;
+      reg_read_word(ADDR_STATUS, data);
+      if ((data & ST_CONFIG_DONE) == 32'd0 && started - STATUS_LAG * ctrl_period_ns > missing_until)
+        missing_until = started - STATUS_LAG * ctrl_period_ns;
+    end while ((data & ST_CONFIG_DONE) == 32'd0 && $realtime < release_at + CONFIG_RESTORE * ctrl_period_ns);
+    if (ready_after_ctrl >= 0.0 && ready_after_ctrl <= missing_until)
+      fail($sformatf("%s: tpl_ready high at %0.3f ns, %0.1f control cycles after the release, before every configuration word had arrived (config_done 0 until %0.3f ns)",
+                     what, ready_after_ctrl, (ready_after_ctrl - release_at) / ctrl_period_ns, missing_until));
+    expect_config_restored(what);
   endtask
 
   task automatic core_reset(real offset_ns, int length);
@@ -1405,6 +1597,42 @@ module fncc_tb;
     reg_expect(ADDR_FLOOR, plan(8, 1), "FLOOR after core resets");
   endtask
 
+  // template waits out the reset, refused by reset mask_min
+  task automatic ctrl_reset_refusal(int region, int length, bit at_release, string what);
+    reg_write_word(ADDR_REGION, 32'h00000101);
+    reg_write_word(ADDR_MASK_MIN, 32'h00000001);
+    settle_config();
+    reg_expect(ADDR_STATUS, ST_CONFIG_DONE, {what, ": STATUS before the reset"});
+    @(negedge clk_core);
+    if (!tpl_ready)
+      fail({what, ": tpl_ready low before the reset"});
+    fork
+      ctrl_reset(3.1, length);
+      begin
+        if (at_release) begin
+          @(posedge rst_ctrl_n);
+        end
+        else begin
+          @(negedge rst_ctrl_n);
+          repeat (4) @(posedge clk_ctrl);
+        end
+        tpl_jobs.push_back(template_job(region));
+        map_jobs.push_back(tile_job(region + 1, 0));
+      end
+    join
+    expect_ready_after_restore(what);
+    wait_template_done(region, 20000);
+    core_cycles(4000);
+    reg_expect(ADDR_ERROR, ERR_TPL_REFUSED, {what, ": ERROR after the template"});
+    reg_write_word(ADDR_ERROR, ERR_TPL_REFUSED);
+    if (tile_beats[region + 1][0] != 0)
+      fail({what, ": tile taken after the template"});
+    write_config(region + 1);
+    settle_config();
+    tpl_jobs.push_back(template_job(region + 1));
+    wait_region_done(region + 1, 30000);
+  endtask
+
   // control reset alone, in traffic and in each phase of the register port
 
   task automatic test_reset_ctrl();
@@ -1501,6 +1729,19 @@ module fncc_tb;
     settle_config();
     tpl_jobs.push_back(template_job(2));
     wait_region_done(2, 30000);
+
+    // idle block, template in a reset and at a release
+    if (mask_count(0) != 256)
+      fail("template 0 of the case has no full mask");
+    bench_sparse_template(BENCH_TEMPLATE, 10);
+    bench_flat_image();
+    for (int index = 0; index < 4; index += 2) begin
+      bench_region(BENCH_REGION + index, FLOOR_RESET, MASK_MIN_RESET, BENCH_TEMPLATE, 1'b1);
+      bench_region(BENCH_REGION + index + 1, 32'hffffffff, MASK_MIN_RESET, 0, 1'b0);
+      bench_empty_records(BENCH_REGION + index + 1, 4 + index);
+    end
+    ctrl_reset_refusal(BENCH_REGION, 100, 1'b0, "template offered in a control reset");
+    ctrl_reset_refusal(BENCH_REGION + 2, 5, 1'b1, "template offered at the release of a control reset");
   endtask
 
   // register file
@@ -1827,9 +2068,64 @@ module fncc_tb;
 
   // status and configuration crossings
 
+  // floor written among others, template after the lag
+  task automatic config_lag(int region, int number, string order, real fraction);
+    logic [5:0] addresses [$];
+    logic [31:0] values [$];
+    int watched;
+    real phase;
+    realtime target;
+    realtime offered;
+    watched = -1;
+    for (int index = 0; index < order.len(); index++) begin
+      if (order[index] == "R") begin
+        addresses.push_back(ADDR_REGION);
+        values.push_back(32'h00000101);
+      end
+      else if (order[index] == "F") begin
+        addresses.push_back(ADDR_FLOOR);
+        values.push_back(32'hffffffff);
+        watched = index;
+      end
+      else begin
+        addresses.push_back(ADDR_MASK_MIN);
+        values.push_back(32'h00000001);
+      end
+    end
+    bench_region(region, 32'hffffffff, 32'h00000001, 0, 1'b0);
+    bench_empty_records(region, number);
+    reg_write_word(ADDR_REGION, 32'h00000101);
+    reg_write_word(ADDR_FLOOR, 32'h00000000);
+    reg_write_word(ADDR_MASK_MIN, 32'h00000001);
+    settle_config();
+    map_jobs.push_back(tile_job(region, 0));
+    wait_core_phase(fraction);
+    phase = $realtime - core_edge_at;
+    chain_acked = 1'b0;
+    offered = 0.0;
+    fork
+      reg_write_chain(addresses, values, watched);
+      begin
+        wait (chain_acked);
+        target = chain_acked_at + CONFIG_LAG_OFFER * ctrl_period_ns;
+
+        // first rising edge from target on
+        do @(negedge clk_core); while ($realtime + core_period_ns / 2.0 < target);
+        offered = $realtime;
+        drive_template(template_job(region));
+      end
+    join
+    note($sformatf("writes %s from %0.3f ns after a core edge: template taken %0.2f control cycles after the FLOOR acknowledge",
+                   order, phase, (template_first_at[region] - chain_acked_at) / ctrl_period_ns));
+    if (template_first_at[region] > offered + core_period_ns)
+      fail($sformatf("writes %s: tpl_ready low at %0.3f ns, %0d control cycles after the FLOOR acknowledge",
+                     order, offered + core_period_ns / 2.0, CONFIG_LAG_OFFER));
+    wait_region_done(region, 20000);
+  endtask
+
   task automatic test_crossing();
     job_t job;
-    watchdog_cycles = 100000;
+    watchdog_cycles = 160000;
     power_on(1'b0);
     write_config(0);
     settle_config();
@@ -1882,6 +2178,14 @@ module fncc_tb;
     tpl_jobs.push_back(template_job(1));
     queue_tiles(1);
     wait_region_done(1, 30000);
+
+    if (mask_count(0) != 256)
+      fail("template 0 of the case has no full mask");
+    bench_flat_image();
+    for (int step = 0; step < 5; step++) begin
+      config_lag(BENCH_REGION + 2 * step, 1 + 2 * step, "MRFMRR", step / 5.0);
+      config_lag(BENCH_REGION + 2 * step + 1, 2 + 2 * step, "RMRMFRMRMRM", step / 5.0);
+    end
   endtask
 
   // image cases
@@ -1915,6 +2219,7 @@ module fncc_tb;
     for (int region = 0; region < MAX_REGIONS; region++) begin
       region_done[region] = 1'b0;
       template_beats[region] = 0;
+      template_first_at[region] = 0.0;
       for (int tile = 0; tile < MAX_TILES; tile++) begin
         tile_beats[region][tile] = 0;
         tile_done[region][tile] = 1'b0;
