@@ -87,8 +87,10 @@ dict for {key pins} $late {
 }
 puts "close: $clock_buffers clock buffers added"
 
-# hold after the new clock buffers, in every mode as the repair round does
+# hold after the new clock buffers, in every mode as the repair round does,
+# each with its own case analysis
 foreach mode {func mbist shift} {
+    unset_case_analysis [get_ports {test_mode scan_en bist_en}]
     read_sdc constraints/fncc_$mode.sdc
     repair_timing -hold -hold_margin 0.1
 }

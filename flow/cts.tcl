@@ -381,11 +381,14 @@ report_slack "tree func"
 # repair
 # Slew is held to the flight stepping's 1.0 ns, and hold gets 60 ps of margin
 # on the base uncertainty, so the later ECO starts from clean paths. A later
-# read_sdc keeps the exceptions of the earlier mode. The memory test mode has
-# the functional exceptions and shift mode adds its own, so the modes are
-# repaired in this order and shift mode only for hold.
+# read_sdc keeps the exceptions and the case analysis of the earlier mode.
+# The memory test mode has the functional exceptions and shift mode adds its
+# own, so the modes are repaired in this order and shift mode only for hold,
+# and the mode pins are freed before each read. Held at 0 from functional
+# mode, bist_en hid its memory test paths (-0.22 ns after this repair).
 repair_design -cap_margin $max_cap_margin
 foreach mode {func mbist} {
+    unset_case_analysis [get_ports {test_mode scan_en bist_en}]
     read_sdc constraints/fncc_$mode.sdc
     set_max_transition $max_slew_ns [current_design]
     repair_timing -setup -setup_margin 0.1

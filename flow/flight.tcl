@@ -95,12 +95,13 @@ proc repair_estimated {} {
 repair_estimated
 read_extracted
 
-# Setup and hold by mode
+# Setup and hold by mode, each with its own case analysis
 # New nets keep their placement estimate under the extraction.
 # Hold is repaired to 0.1 ns over the flight uncertainty, to cover the nets
 # that are routed again and the difference between this extraction and
 # sign-off's. Base hold sits within 0.1 ns at about 40 endpoints.
 foreach mode {func mbist} {
+    unset_case_analysis [get_ports {test_mode scan_en bist_en}]
     read_sdc constraints/flight/fncc_$mode.sdc
     repair_timing -setup -setup_margin 0.05
     repair_timing -hold -hold_margin 0.1

@@ -580,6 +580,7 @@ for {set round 1} {$round <= 3} {incr round} {
     read_spef -corner fast $base/final_fast.spef
     set short [dict create]
     foreach mode {func shift} {
+        unset_case_analysis [get_ports {test_mode scan_en bist_en}]
         read_sdc constraints/flight/fncc_$mode.sdc
         set_propagated_clock [all_clocks]
         foreach iterm [new_endpoints] {

@@ -6,7 +6,10 @@ read_db $out/spares.odb
 foreach lib $slow_libs {
     read_liberty $lib
 }
-read_sdc constraints/fncc_func.sdc
+
+# Memory test mode times every functional path and also those from bist_en,
+# which functional mode holds constant.
+read_sdc constraints/fncc_mbist.sdc
 set block [ord::get_db_block]
 
 # The placer does not keep cells out of the notch, and pulls the test bus
@@ -187,8 +190,8 @@ repair_design -cap_margin $max_cap_margin
 # buses, whose pins allow only 0.595 ns.
 repair_design -cap_margin $max_cap_margin
 
-# setup repair in functional mode
-set_case_analysis 0 [get_ports {test_mode scan_en bist_en}]
+# setup repair in functional and memory test mode
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 leave_notch

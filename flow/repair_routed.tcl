@@ -54,9 +54,11 @@ proc repair_electrical {estimate} {
 repair_electrical 1
 
 # setup and hold on the extracted parasitics
-# New nets keep their placement estimate under the extraction.
+# New nets keep their placement estimate under the extraction. The mode pins
+# are freed before each mode, whose own case analysis then holds.
 read_extracted
 foreach mode {func mbist} {
+    unset_case_analysis [get_ports {test_mode scan_en bist_en}]
     read_sdc constraints/fncc_$mode.sdc
     set_max_transition $max_slew_ns [current_design]
     # Removing a buffer merges two routed nets, and the incremental global
