@@ -126,7 +126,9 @@ beside that net's driver. After routing, the close stage puts an
 Both resets are active low and may be asserted asynchronously in any
 cycle. ``rst_core_n`` is released through the two-flop ``reset_sync``
 ``u_core_reset`` on ``clk_core``, and ``rst_ctrl_n`` through
-``u_ctrl_reset`` on ``clk_ctrl``. Each port is bounded to 8.333 ns to every
+``u_ctrl_reset`` on ``clk_ctrl`` and through ``u_ctrl_reset_core`` on
+``clk_core``, which tells the core's side of the configuration crossing
+that the control domain is in reset. Each port is bounded to 8.333 ns to every
 reset pin that it reaches, in every mode, with no hold check. With
 ``test_mode`` high the ports act on the flip-flops directly, to keep shift
 from resetting the chains, so the tester must hold both resets high during
@@ -169,11 +171,19 @@ Mode  Constraints                    test_mode scan_en bist_en
 ===== ============================== ========= ======= ===========
 func  constraints/fncc_func.sdc      0         0       0
 shift constraints/fncc_shift.sdc     1         1       held still
-mbist constraints/fncc_mbist.sdc     0         0       1
+mbist constraints/fncc_mbist.sdc     0         0       timed
 ===== ============================== ========= ======= ===========
 
-These files read the sign-off tool's port-budget procedures and do not
-stand alone, unlike the hand-off's SDC files. Scan capture (``test_mode`` 1,
+Memory test mode holds no case analysis on ``bist_en``, so its rise into
+memory test and its fall out of it are timed with its budget at the
+``bist_port`` registers that sample it, for setup and hold, and the mode
+also times every functional path. The timing reports of the flow fail when
+a port's setup or hold is timed in none of the modes of its budget
+(``scripts/port_timing.py``). They leave out the clocks, the supplies, the
+hold of the resets, ``scan_en``, ``test_mode``, the record bits that are
+always zero and the reserved template bits. These files read the sign-off
+tool's port-budget procedures and do not stand alone, unlike the hand-off's
+SDC files. Scan capture (``test_mode`` 1,
 ``scan_en`` 0) has no constraint set and has not been timed.
 
 Scan and memory test
@@ -268,7 +278,8 @@ The Liberty models are written in functional mode only. Shift and memory
 test mode are timed in the chip with the netlist, the corner's SPEF and the
 mode's SDC file, flat inside the chip's own timing. Shift runs both clocks
 at 40 ns (25 MHz), and memory test runs the functional clocks with
-``bist_en`` high. Models of the two test modes are not written, because
+``bist_en`` free, so that its edges into and out of memory test are timed
+there. Models of the two test modes are not written, because
 they would triple the model runs, and the netlist and SPEF time those modes
 without a model.
 

@@ -60,11 +60,15 @@ core reset                      ``map_ready``, ``tpl_ready`` and ``res_valid`` a
                                 ``rst_core_n`` is low and at the first two rising edges after
                                 its release
 control reset                   ``reg_ack`` is low while ``rst_ctrl_n`` is low and at the
-                                first two rising edges after its release
+                                first two rising edges after its release, and tpl_ready is
+                                low, unless a template is between its first and last beat,
+                                from the fifth rising edge of ``clk_core`` after
+                                ``rst_ctrl_n`` falls until its release
 configuration restore           STATUS reads ``config_done`` 50 control cycles after
                                 power-on and after each reset in ``reset_core``,
                                 ``reset_ctrl`` and ``crossing`` that no configuration write
-                                or further reset follows
+                                or further reset follows, and 23 control cycles after each
+                                such release of ``rst_core_n`` alone
 register handshake              ``reg_ack`` rises only while ``reg_req`` is high, falls only
                                 after ``reg_req`` has fallen, and ``reg_rdata`` holds while
                                 ``reg_ack`` is high
@@ -74,6 +78,20 @@ memory read-back                ``bist_dout`` equals the bench's copy of the add
                                 at the fourth rising edge after the read is sampled, and
                                 holds until the next read returns
 =============================== ============================================================
+
+After a control reset the bench reads STATUS back to back. A read that
+shows ``config_done`` 0 proves that the words had not all reached the core
+20 control cycles before it, because no word is written during these
+resets, so tpl_ready must have stayed low for a template's first beat until
+then. The 23 control cycles after a core reset are the block's own figure,
+below the Interface chapter's 50. ``tests/unit/control_regs/restore.py``
+simulates ``control_regs`` with the block's reset synchronizers at 600
+random clock phases and reset times, and found ``config_done`` at most 20.7
+control cycles after a core reset and 15.0 after a control reset (run
+config_restore). The control side sends the words again only on a status
+word that is certain to be new, and the check fails a sender that acts on
+an older one, which sends them twice and reads 1 five control cycles later
+or more.
 
 Register reads are compared with the value that the Interface chapter
 gives. A read of STATUS, ERROR or TILES is made 20 control cycles after the
@@ -183,7 +201,7 @@ Test plan
 Every run checks every record and every port rule above. The table gives
 what each run adds and the design-review findings that it covers. Regions
 hold one to nine tiles except in ``region_size``, so that all eleven runs
-take about 500,000 core cycles, or a few seconds of Verilator, together.
+take about 600,000 core cycles, or a few seconds of Verilator, together.
 
 =============== ============================================================== ===============
 Run             Scenario                                                       Findings
@@ -217,7 +235,13 @@ reset_ctrl      ``rst_ctrl_n`` alone during traffic with a configuration word  R
                 followed by an access in the first cycle after the release;
                 ``config_done`` is read back after the resets that no write
                 follows, the running region keeps its working copy, and the
-                next templates see the reset MASK_MIN and FLOOR
+                next templates see the reset MASK_MIN and FLOOR; then, with
+                REGION 0x0101 and MASK_MIN 1 in the core and the block idle,
+                a template of ten mask bits offered four control cycles into
+                a reset of 100 control cycles and another offered at the
+                release of a reset of five, each of which must wait and be
+                refused against the reset MASK_MIN with no record, and the
+                tile behind it taken by the next region
 registers       reset values, every field with clamping of REGION, read-only   S4
                 registers, all unlisted addresses, W1C of each ERROR bit
                 (``tpl_frame``, ``map_frame`` with a missing and an early
@@ -246,8 +270,15 @@ crossing        a 3 x 1 region with a pause of 3,000 cycles and a missing      R
                 ``map_last`` before tile 1, then memory test mode with nothing
                 in flight, while the poller above checks every read of
                 STATUS, ERROR and TILES against the lag; then a core reset
-                alone, ``config_done`` read back 50 control cycles after its
-                release, and a 1 x 1 region numbered 0
+                alone, ``config_done`` read back 23 control cycles after its
+                release, and a 1 x 1 region numbered 0; then, at five phases
+                of the two clocks, the writes MASK_MIN, REGION, FLOOR
+                0xFFFFFFFF, MASK_MIN, REGION, REGION and the writes REGION,
+                MASK_MIN, REGION, MASK_MIN, FLOOR, REGION, MASK_MIN, REGION,
+                MASK_MIN, REGION, MASK_MIN back to back, and a full-mask
+                template taken 22 control cycles after FLOOR's acknowledge,
+                whose tile of mean 128 and sigma 20 must be empty under the
+                new FLOOR
 =============== ============================================================== ===============
 
 The workload run prints three figures. ``tile_interval_cycles`` is the

@@ -12,6 +12,7 @@ module fncc_tb;
   localparam int INTERVAL_LIMIT = 4400;
   localparam int STATUS_LAG = 20;
   localparam int CONFIG_RESTORE = 50;
+  localparam int CORE_RESTORE = 23;
   localparam int CONFIG_LAG_OFFER = 22;
 
   // bench-made plan entries, template and image
@@ -330,7 +331,9 @@ module fncc_tb;
   realtime core_edge_at = 0.0;
   realtime template_first_at [MAX_REGIONS];
 
-  // tpl_ready around a control reset
+  // tpl_ready around a control reset, which may still be high at the first
+  // four core edges after the assertion
+  localparam int CTRL_READY_EDGES = 4;
   int ctrl_low_edges = 0;
   int ctrl_low_ready = 0;
   realtime ready_after_ctrl = -1.0;
@@ -389,7 +392,7 @@ module fncc_tb;
     ready_after_ctrl = -1.0;
     if (ctrl_low_ready > 0)
       note($sformatf("tpl_ready high at %0d of %0d core edges of the control reset",
-                     ctrl_low_ready, ctrl_low_edges - 1));
+                     ctrl_low_ready, ctrl_low_edges - CTRL_READY_EDGES));
   end
 
   // map agent
@@ -630,6 +633,7 @@ module fncc_tb;
   always @(posedge clk_core) begin : core_monitor
     bit map_xfer;
     bit tpl_xfer;
+    bit tpl_open;
     expect_t entry;
     cycle++;
 
@@ -643,16 +647,17 @@ module fncc_tb;
         fail("res_valid high while the core is in reset");
     end
 
-    // control reset, first edge exempt
+    // control reset: no template starts from the fifth edge on
+    tpl_open = tpl_busy && tpl_job_beats > 0 && tpl_job_beats < 128;
     if (!rst_ctrl_n) begin
       ctrl_low_edges++;
-      if (ctrl_low_edges >= 2 && tpl_ready && rst_core_n) begin
+      if (ctrl_low_edges >= CTRL_READY_EDGES + 1 && tpl_ready && rst_core_n && !tpl_open) begin
         if (ctrl_low_ready == 0)
           fail("tpl_ready high while rst_ctrl_n is low");
         ctrl_low_ready++;
       end
     end
-    else if (tpl_ready && rst_core_n && ready_after_ctrl < 0.0) begin
+    else if (tpl_ready && rst_core_n && !tpl_open && ready_after_ctrl < 0.0) begin
       ready_after_ctrl = $realtime;
     end
 
@@ -1236,19 +1241,19 @@ module fncc_tb;
     reg_expect(ADDR_STATUS, ST_CONFIG_DONE, "STATUS after power-on");
   endtask
 
-  task automatic wait_config_restore();
-    while ($realtime < release_at + CONFIG_RESTORE * ctrl_period_ns)
+  task automatic wait_config_restore(int cycles = CONFIG_RESTORE);
+    while ($realtime < release_at + cycles * ctrl_period_ns)
       @(negedge clk_ctrl);
   endtask
 
   // Only config_done is compared, because traffic may already run.
-  task automatic expect_config_restored(string what);
+  task automatic expect_config_restored(string what, int cycles = CONFIG_RESTORE);
     logic [31:0] data;
-    wait_config_restore();
+    wait_config_restore(cycles);
     reg_read_word(ADDR_STATUS, data);
     if ((data & ST_CONFIG_DONE) == 32'd0)
       fail($sformatf("%s: STATUS reads %08h, config_done still low %0d control cycles after the release",
-                     what, data, CONFIG_RESTORE));
+                     what, data, cycles));
   endtask
 
   // config_done 0 read: tpl_ready low until a lag before it
@@ -1514,7 +1519,7 @@ module fncc_tb;
     map_jobs.push_back(tile_job(1, 0));
     ctrl_cycles(4);
     reg_expect(ADDR_REGION, plan(1, 0), "REGION after a core reset");
-    expect_config_restored("core reset with a template loading");
+    expect_config_restored("core reset with a template loading", CORE_RESTORE);
 
     // mid-tile
     wait_map_beats(1, 0, 64, 30000);
@@ -1524,7 +1529,7 @@ module fncc_tb;
     res_mode = 1;
     tpl_jobs.push_back(template_job(2));
     queue_tiles(2);
-    expect_config_restored("core reset in mid-tile");
+    expect_config_restored("core reset in mid-tile", CORE_RESTORE);
 
     // record waiting for res_ready, next tile in flight
     wait_tile_done(2, 1, 30000);
@@ -1539,7 +1544,7 @@ module fncc_tb;
     res_stop_count = int'(res_beats_total) + 1;
     tpl_jobs.push_back(template_job(3));
     map_jobs.push_back(tile_job(3, 0));
-    expect_config_restored("core reset with a record waiting");
+    expect_config_restored("core reset with a record waiting", CORE_RESTORE);
 
     // between the two beats of a tile record
     while (res_beats_total < longint'(res_stop_count))
@@ -1553,7 +1558,7 @@ module fncc_tb;
     res_stop_count = int'(res_beats_total) + 5;
     tpl_jobs.push_back(template_job(4));
     map_jobs.push_back(tile_job(4, 0));
-    expect_config_restored("core reset inside a tile record");
+    expect_config_restored("core reset inside a tile record", CORE_RESTORE);
 
     // inside the region record
     while (res_beats_total < longint'(res_stop_count))
@@ -2172,7 +2177,7 @@ module fncc_tb;
 
     // core reset alone, then a region that starts from region number 0
     core_reset(1.9, 4);
-    expect_config_restored("core reset alone");
+    expect_config_restored("core reset alone", CORE_RESTORE);
     write_config(1);
     settle_config();
     tpl_jobs.push_back(template_job(1));

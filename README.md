@@ -156,6 +156,7 @@ database. It took 6 minutes on 15 cores on a clean clone of commit
 |---|---|
 | `make ci` | the continuous-integration checks above |
 | `make synth`, `floorplan`, `scan`, `pdn`, `spares`, `place`, `detail` | the flow through detailed placement, each stage into build/flow/ |
+| `make timing`, `timing-detail` | each mode's timing at the slow corner on the placed or legalized database, failing on a constraint that names nothing, an endpoint that no mode constrains or a port whose setup or hold no mode of its budget times |
 | `make cts`, `route`, `eco`, `close`, `finish`, `views` | clock tree, routing, one incremental repair round on extracted parasitics, the close stage for nets its route left near a limit, GDS and views |
 | `make gate-timing` | clock gate enable setup and port register latency on the clock tree database |
 | `make flight` | the flight-stepping ECO on the base routed database, into build/flight/ |
