@@ -8,7 +8,7 @@ registers listed, with their bit counts. A load condition is the RTL's
 condition for loading the bank where synthesis found no named signal for
 it. Every gate takes ``test_mode`` as its test enable.
 
-Clock gates: 59, registers behind them: 1708.
+Clock gates: 57, registers behind them: 1724.
 
 ================================ ======== ==== ================================= =========================================================================================================================================================================================================
 Gate                             Clock    Bits Enable                            Registers
@@ -24,13 +24,13 @@ bist_dout                        clk_core 64   ``u_bist_port.read_3``           
 u_tile_loader.shift_data         clk_core 64   load condition                    u_tile_loader.shift_data (57), u_tile_loader.q (7)
 res_data                         clk_core 56   load condition                    res_data (56)
 pick_floor                       clk_core 52   load condition                    pick_floor (32), mask_min (9), u_sequencer.work_height (5), u_sequencer.work_width (5), u_sequencer.region_counted (1)
+cfg_floor                        clk_core 51   ``u_control_regs.cfg_take``       cfg_floor (32), cfg_mask_min (9), cfg_height (5), cfg_width (5)
+u_control_regs.cfg_hold_data     clk_ctrl 51   ``u_control_regs.cfg_start``      u_control_regs.cfg_hold_data (51)
 tile_beat0                       clk_core 48   load condition                    tile_beat0 (18), u_picker.threshold (16), u_picker.exp_c (8), u_picker.exp_e (5), u_picker.final_tile (1)
 u_normalizer.pending_word        clk_core 40   ``u_normalizer.pending_load``     u_normalizer.pending_word (32), u_normalizer.pending_addr (8)
 u_normalizer.sums_s1             clk_core 40   ``u_normalizer.offset``           u_normalizer.sums_s1 (16), u_normalizer.sums_s2 (16), u_normalizer.sums_addr (8)
-u_control_regs.cfg_hold_data     clk_ctrl 35   ``u_control_regs.cfg_start``      u_control_regs.cfg_hold_data (32), u_control_regs.cfg_hold_index (2), u_control_regs.cfg_hold_restart (1)
 u_picker.denominator             clk_core 35   load condition                    u_picker.denominator (18), u_picker.numerator (16), u_picker.num_magnitude (1)
 u_normalizer.square              clk_core 33   load condition                    u_normalizer.square (33)
-cfg_floor                        clk_core 32   load condition                    cfg_floor (32)
 reg_rdata                        clk_ctrl 32   load condition                    reg_rdata (32)
 u_control_regs.floor_value       clk_ctrl 32   ``u_control_regs.write_floor``    u_control_regs.floor_value (32)
 u_picker.best_energy             clk_core 31   load condition                    u_picker.best_energy (16), u_picker.best_c (15)
@@ -54,13 +54,11 @@ u_picker.norm_index              clk_core 12   load condition                   
 u_multiplier.point_count         clk_core 11   ``u_multiplier.take``             u_multiplier.point_count (10), u_multiplier.storing (1)
 u_picker.list_tiles              clk_core 11   load condition                    u_picker.list_tiles (11)
 u_splitter.ms0_bin               clk_core 11   load condition                    u_splitter.ms0_bin (9), u_splitter.request (2)
-cfg_height                       clk_core 10   load condition                    cfg_height (5), cfg_width (5)
 mask_count                       clk_core 10   load condition                    mask_count (9), tpl_refused (1)
 u_multiplier.read_addr           clk_core 10   load condition                    u_multiplier.read_addr (9), u_multiplier.read_parity (1)
 u_normalizer.position            clk_core 10   load condition                    u_normalizer.position (5), u_normalizer.transform (4), u_normalizer.active (1)
 u_sequencer.slot_x[0]            clk_core 10   load condition                    u_sequencer.slot_x[0] (5), u_sequencer.slot_y[0] (5)
 u_sequencer.slot_x[1]            clk_core 10   load condition                    u_sequencer.slot_x[1] (5), u_sequencer.slot_y[1] (5)
-cfg_mask_min                     clk_core 9    load condition                    cfg_mask_min (9)
 u_control_regs.mask_min          clk_ctrl 9    ``u_control_regs.write_mask_min`` u_control_regs.mask_min (9)
 u_picker.in_offset               clk_core 9    ``pick_valid``                    u_picker.in_offset (8), u_picker.in_last (1)
 u_template_loader.mask_sum       clk_core 9    load condition                    u_template_loader.mask_sum (9)

@@ -114,7 +114,7 @@ skew. The project's clock-tree check on the same database reads the
 to 1.279 ns at the fast corner, and the nine SRAM clock pins, which lead on
 purpose, from 1.932 to 2.774 ns and 0.812 to 1.184 ns.
 
-The leaf buffers are ``sg13g2_buf_4``. Each of the 61 clock gates drives a
+The leaf buffers are ``sg13g2_buf_4``. Each of the 59 clock gates drives a
 subtree of its own, whose delay the tree builder counts when it balances
 the tree above. The tree has 30 repeaters (``sg13g2_buf_8``, 400 um apart)
 on branches longer than 400 um, 14 of them on the register tree and 16 on
@@ -192,8 +192,8 @@ Scan and memory test
 Each of the 7,170 flip-flops is a scan flop (``sg13g2_sdfrbp*``) on one of
 eight chains, stitched in placement order after global placement, and the
 order is that of the delivered netlist. ``scan_en`` reaches every SCE pin
-through a buffer tree, and ``test_mode`` opens all 61 clock gates, the two
-of the engines and the 59 on register banks.
+through a buffer tree, and ``test_mode`` opens all 59 clock gates, the two
+of the engines and the 57 on register banks.
 Since no chain mixes the clocks, none needs a lock-up latch, and no chain
 ends on the first stage of a synchronizer.
 

@@ -360,10 +360,10 @@ with its gate taken as an enable.
 Unit              Clock      Flip-flops  Gates Enables
 ================= ========== =========== ===== ==================================================================
 peak picker       clk_core   597         19    ``write_slot`` per entry, stage and fit loads
-top level         clk_core   431         15    memory test entry, result, pick, configuration and read-back loads
+top level         clk_core   431         13    memory test entry, result, pick, configuration and read-back loads
 tile loader       clk_core   130         2     ``take`` and the shift condition
 normalizer        clk_core   123         4     ``offset``, ``pending_load``, square and position loads
-control registers clk_ctrl   104         5     ``cfg_start``, ``status_take`` and register writes
+control registers clk_ctrl   120         5     ``cfg_start``, ``status_take`` and register writes
 result port       clk_core   90          1     ``fill``
 template loader   clk_core   49          3     ``take``, ``move`` and the mask sum load
 transpose         clk_core   48          4     ``tr_in_valid``, ``read_start`` and exponent loads
@@ -374,7 +374,7 @@ multiplier        clk_core   21          2     ``take`` and the read address loa
 control registers clk_core   20          1     ``status_start``
 ================= ========== =========== ===== ==================================================================
 
-The 59 gates cover 1,708 flip-flops. Flip-flops are counted under the
+The 57 gates cover 1,724 flip-flops. Flip-flops are counted under the
 unit that names them. A gate that serves
 registers of two units, because they share one enable, is counted under
 both. The gates and

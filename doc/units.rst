@@ -326,13 +326,14 @@ Control registers
 ``control_regs`` holds the registers of the interface chapter on
 ``clk_ctrl`` and keeps the core's configuration copy (``cfg_width``,
 ``cfg_height``, ``cfg_floor``, ``cfg_mask_min``) on ``clk_core``. REGION,
-FLOOR and MASK_MIN cross to the core together, 53 bits in one handshake:
-the control side loads a holding register without reset, raises its
+FLOOR and MASK_MIN cross to the core together in one handshake: the
+control side loads a holding register without reset, raises its
 request a cycle later, and the core takes all three words under the request
 after ``sync_2ff``. The acknowledge returns through ``sync_2ff``. A write
 sets a pending flag, and the next handshake starts as soon as the last one
 has ended, so a written value waits for at most the handshake in flight and
-its own, about 14 control cycles in all. Status crosses back the same way,
+its own, and reaches the core copy within 11 control cycles of its
+acknowledge. Status crosses back the same way,
 continuously, with the error events gathered since the last word.
 
 ``cfg_done`` is high once a handshake has been taken since the last reset

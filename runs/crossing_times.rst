@@ -1,0 +1,56 @@
+Configuration crossing times
+============================
+
+The Interface chapter bounds two times of the configuration crossing: a
+written word reaches the core copy at most 20 control cycles after its
+acknowledge, and ``STATUS.config_done`` reads 1 at most 50 control cycles
+after the release of either reset when no word is written in the meantime.
+The bench checks the first with two write sequences at five clock phases in
+``crossing``. For the second it checks the block's own, shorter figure after
+a core reset, because a sender that acts on an older status word sends the
+words twice and still meets 50.
+
+``tests/unit/control_regs/crossing_times.py`` simulates ``control_regs``
+with the block's three reset synchronizers in Icarus (``tb_restore.v`` and
+``tb_lag.v``). Each of 600 trials draws a clock phase, a reset time and a
+seed. The restore bench applies a control reset of 200 ns and then a core
+reset of 100 ns and reads ``config_done`` as a STATUS read returns it. The
+lag bench makes 200 back-to-back writes of random REGION, FLOOR and
+MASK_MIN values, each a full four-phase access with up to three idle
+cycles after it, and fails a value that is not in the core copy 20 control
+cycles after its acknowledge unless its register was written again. On the
+RTL of commit b33aa9f:
+
+.. code-block:: text
+
+   crossing_times: 600 trials; config_done at most 14.99 control cycles after a control reset and 20.71 after a
+       core reset; words in the core copy at most 10.67 cycles after their acknowledge, 0 later than 20
+   crossing_times: PASS
+
+The same script on two other copies of ``control_regs`` (``--rtl``, 100
+trials each):
+
+.. code-block:: text
+
+   commit 593086e, one word per handshake (a dummy port added):
+   crossing_times: 100 trials; config_done at most 34.98 control cycles after a control reset and 36.83 after a
+       core reset; words in the core copy at most 19.65 cycles after their acknowledge, 1423 later than 20
+   crossing_times: FAIL
+
+   status_age set to 2 at the end of a round (mutant 7 of the default draw, by hand):
+   crossing_times: 100 trials; config_done at most 14.97 control cycles after a control reset and 27.78 after a
+       core reset; words in the core copy at most 10.67 cycles after their acknowledge, 0 later than 20
+   crossing_times: FAIL
+
+The bench therefore reads STATUS 23 control cycles after each release of
+``rst_core_n`` alone in ``reset_core`` and ``crossing``. With that check,
+sign-off's default draw catches mutants 7 and 110 (``status_age == 2``
+held true), which had survived the first draw on this RTL, and the
+survivors are again 6, 28 and 91. Copies of the RTL with each of the two
+mutants written by hand fail ``reset_core`` with ``core reset with a
+template loading: STATUS reads 00000006, config_done still low 23 control
+cycles after the release``.
+
+Both figures are measured, not derived. The restore figure leaves 2.3
+cycles to the check, and core resets close together, as in the last case of
+``reset_core``, are held to 50.

@@ -1,0 +1,166 @@
+`timescale 1ns/1ps
+module tb_lag;
+
+    reg         clk_ctrl = 1'b0;
+    reg         clk_core = 1'b0;
+    reg         rst_n = 1'b0;
+    real        phase;
+    integer     seed;
+
+    initial begin
+        if (!$value$plusargs("phase=%f", phase))
+            phase = 0.0;
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        #(phase);
+        forever #10 clk_ctrl = ~clk_ctrl;
+    end
+
+    always #4.1665 clk_core = ~clk_core;
+
+    wire        core_rst_n;
+    wire        ctrl_rst_n;
+    wire        ctrl_rst_core_n;
+
+    reset_sync u_core_reset (
+        .clk       (clk_core),
+        .rst_in_n  (rst_n),
+        .test_mode (1'b0),
+        .rst_out_n (core_rst_n)
+    );
+
+    reset_sync u_ctrl_reset (
+        .clk       (clk_ctrl),
+        .rst_in_n  (rst_n),
+        .test_mode (1'b0),
+        .rst_out_n (ctrl_rst_n)
+    );
+
+    reset_sync u_ctrl_reset_core (
+        .clk       (clk_core),
+        .rst_in_n  (rst_n),
+        .test_mode (1'b0),
+        .rst_out_n (ctrl_rst_core_n)
+    );
+
+    reg         reg_req = 1'b0;
+    reg         reg_write = 1'b0;
+    reg  [5:0]  reg_addr = 6'd0;
+    reg  [31:0] reg_wdata = 32'd0;
+    wire        reg_ack;
+    wire [31:0] reg_rdata;
+    wire [5:0]  cfg_width;
+    wire [5:0]  cfg_height;
+    wire [31:0] cfg_floor;
+    wire [8:0]  cfg_mask_min;
+    wire        cfg_done;
+
+    control_regs dut (
+        .clk_ctrl          (clk_ctrl),
+        .ctrl_rst_n        (ctrl_rst_n),
+        .clk_core          (clk_core),
+        .core_rst_n        (core_rst_n),
+        .ctrl_rst_core_n   (ctrl_rst_core_n),
+        .reg_req           (reg_req),
+        .reg_ack           (reg_ack),
+        .reg_write         (reg_write),
+        .reg_addr          (reg_addr),
+        .reg_wdata         (reg_wdata),
+        .reg_rdata         (reg_rdata),
+        .cfg_width         (cfg_width),
+        .cfg_height        (cfg_height),
+        .cfg_floor         (cfg_floor),
+        .cfg_mask_min      (cfg_mask_min),
+        .cfg_done          (cfg_done),
+        .tpl_valid         (1'b0),
+        .region_active     (1'b0),
+        .busy              (1'b0),
+        .bist_active       (1'b0),
+        .tiles             (11'd0),
+        .tpl_refused_event (1'b0),
+        .map_frame_event   (1'b0),
+        .tpl_frame_event   (1'b0),
+        .overflow_event    (1'b0)
+    );
+
+    // Each written value must be in the core copy 20 control cycles after its
+    // acknowledge, unless its register is written again before then.
+    localparam integer LIMIT = 20;
+    localparam integer WRITES = 200;
+
+    reg  [31:0] value [0:2];
+    realtime    acked [0:2];
+    reg         open [0:2];
+    real        worst = 0.0;
+    integer     errors = 0;
+    integer     index;
+    integer     pick;
+    reg  [5:0]  width;
+    reg  [5:0]  height;
+
+    function [31:0] core_copy(input integer word);
+        case (word)
+            0: core_copy = {18'd0, cfg_height, 2'd0, cfg_width};
+            1: core_copy = cfg_floor;
+            default: core_copy = {23'd0, cfg_mask_min};
+        endcase
+    endfunction
+
+    always @(posedge clk_core) begin
+        for (index = 0; index < 3; index = index + 1) begin
+            if (open[index] && core_copy(index) == value[index]) begin
+                if (($realtime - acked[index]) / 20.0 > worst)
+                    worst = ($realtime - acked[index]) / 20.0;
+                open[index] = 1'b0;
+            end else if (open[index] && $realtime - acked[index] > LIMIT * 20.0) begin
+                $display("FAIL word %0d: %08h not in the core copy %0d control cycles after its acknowledge",
+                         index, value[index], LIMIT);
+                errors = errors + 1;
+                open[index] = 1'b0;
+            end
+        end
+    end
+
+    initial begin
+        open[0] = 1'b0;
+        open[1] = 1'b0;
+        open[2] = 1'b0;
+        #100 rst_n = 1'b1;
+        wait (cfg_done);
+        repeat (3) @(posedge clk_ctrl);
+        repeat (WRITES) begin
+            pick = $unsigned($random(seed)) % 3;
+            @(negedge clk_ctrl);
+            reg_write = 1'b1;
+            reg_addr = pick + 1;
+            case (pick)
+                0: begin
+                    width = 1 + $unsigned($random(seed)) % 32;
+                    height = 1 + $unsigned($random(seed)) % 32;
+                    reg_wdata = {18'd0, height, 2'd0, width};
+                end
+                1: reg_wdata = $random(seed);
+                default: reg_wdata = $unsigned($random(seed)) % 512;
+            endcase
+            reg_req = 1'b1;
+            @(posedge clk_ctrl);
+            while (!reg_ack)
+                @(posedge clk_ctrl);
+            value[pick] = reg_wdata;
+            acked[pick] = $realtime;
+            open[pick] = 1'b1;
+            @(negedge clk_ctrl);
+            reg_req = 1'b0;
+            while (reg_ack)
+                @(negedge clk_ctrl);
+            repeat ($unsigned($random(seed)) % 4)
+                @(negedge clk_ctrl);
+        end
+        #(LIMIT * 20.0 + 50);
+        $display("LAG %0.2f", worst);
+        if (errors == 0)
+            $display("PASS lag");
+        $finish;
+    end
+
+endmodule
