@@ -11,11 +11,11 @@ a core reset, because a sender that acts on an older status word sends the
 words twice and still meets 50.
 
 ``tests/unit/control_regs/crossing_times.py`` simulates ``control_regs``
-with the block's three reset synchronizers in Icarus (``tb_restore.v`` and
-``tb_lag.v``). Each of 600 trials draws a clock phase, a reset time and a
-seed. The restore bench applies a control reset of 200 ns and then a core
+with the block's three reset synchronizers in Icarus
+(``tb_crossing_times.v``). Each of 600 trials draws a clock phase, a reset
+time and a seed. The restore test applies a control reset of 200 ns and then a core
 reset of 100 ns and reads ``config_done`` as a STATUS read returns it. The
-lag bench makes 200 back-to-back writes of random REGION, FLOOR and
+lag test makes 200 back-to-back writes of random REGION, FLOOR and
 MASK_MIN values, each a full four-phase access with up to three idle
 cycles after it, and fails a value that is not in the core copy 20 control
 cycles after its acknowledge unless its register was written again. On the
@@ -34,7 +34,7 @@ trials each):
 
    commit 593086e, one word per handshake (a dummy port added):
    crossing_times: 100 trials; config_done at most 34.98 control cycles after a control reset and 36.83 after a
-       core reset; words in the core copy at most 19.65 cycles after their acknowledge, 1423 later than 20
+       core reset; words in the core copy at most 19.66 cycles after their acknowledge, 1462 later than 20
    crossing_times: FAIL
 
    status_age set to 2 at the end of a round (mutant 7 of the default draw, by hand):

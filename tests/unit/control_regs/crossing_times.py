@@ -27,22 +27,20 @@ here = os.path.dirname(os.path.abspath(__file__))
 files = runner.sources("control_regs", "sync_2ff", "reset_sync")
 if args.rtl:
     files[0] = os.path.abspath(args.rtl)
-binaries = {}
-for bench in ("restore", "lag"):
-    binaries[bench] = os.path.join(args.build, bench + ".vvp")
-    if not runner.compile_bench([os.path.join(here, "tb_%s.v" % bench), *files], binaries[bench]):
-        sys.exit("FAIL %s: compile" % bench)
+binary = os.path.join(args.build, "crossing_times.vvp")
+if not runner.compile_bench([os.path.join(here, "tb_crossing_times.v"), *files], binary):
+    sys.exit("FAIL crossing_times: compile")
 
 random.seed(1)
 trials = [(random.uniform(0.0, 20.0), random.uniform(0.0, 400.0), random.randrange(1, 1 << 30))
           for _ in range(args.trials)]
 
 
-def figures(bench, plusargs, pattern, names):
-    result = runner.simulate(binaries[bench], args.build, plusargs)
+def figures(test, plusargs, pattern, names):
+    result = runner.simulate(binary, args.build, ["+test=" + test, *plusargs])
     found = dict(re.findall(pattern, result.stdout, re.M))
     if set(found) != set(names):
-        sys.exit("FAIL %s: no figures for %s\n%s%s" % (bench, " ".join(plusargs), result.stdout[-2000:], result.stderr))
+        sys.exit("FAIL %s: no figures for %s\n%s%s" % (test, " ".join(plusargs), result.stdout[-2000:], result.stderr))
     return {name: float(found[name]) for name in names}, result.stdout.count("FAIL")
 
 

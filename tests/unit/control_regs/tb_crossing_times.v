@@ -1,17 +1,24 @@
 `timescale 1ns/1ps
-module tb_lag;
+module tb_crossing_times;
 
     reg         clk_ctrl = 1'b0;
     reg         clk_core = 1'b0;
-    reg         rst_n = 1'b0;
+    reg         rst_core_n = 1'b0;
+    reg         rst_ctrl_n = 1'b0;
     real        phase;
+    real        offset;
     integer     seed;
+    reg  [63:0] test;
 
     initial begin
         if (!$value$plusargs("phase=%f", phase))
             phase = 0.0;
+        if (!$value$plusargs("offset=%f", offset))
+            offset = 0.0;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
+        if (!$value$plusargs("test=%s", test))
+            test = "lag";
         #(phase);
         forever #10 clk_ctrl = ~clk_ctrl;
     end
@@ -24,21 +31,21 @@ module tb_lag;
 
     reset_sync u_core_reset (
         .clk       (clk_core),
-        .rst_in_n  (rst_n),
+        .rst_in_n  (rst_core_n),
         .test_mode (1'b0),
         .rst_out_n (core_rst_n)
     );
 
     reset_sync u_ctrl_reset (
         .clk       (clk_ctrl),
-        .rst_in_n  (rst_n),
+        .rst_in_n  (rst_ctrl_n),
         .test_mode (1'b0),
         .rst_out_n (ctrl_rst_n)
     );
 
     reset_sync u_ctrl_reset_core (
         .clk       (clk_core),
-        .rst_in_n  (rst_n),
+        .rst_in_n  (rst_ctrl_n),
         .test_mode (1'b0),
         .rst_out_n (ctrl_rst_core_n)
     );
@@ -121,45 +128,82 @@ module tb_lag;
         end
     end
 
+    // STATUS.config_done as a read would return it
+    wire        config_done = dut.status_word[3];
+    realtime    released;
+
+    task automatic restore;
+        begin
+            #(500 + offset);
+            rst_ctrl_n = 1'b0;
+            #200;
+            rst_ctrl_n = 1'b1;
+            released = $realtime;
+            #1;
+            wait (config_done);
+            $display("RESTORE control %0.2f", ($realtime - released) / 20.0);
+            #(300 + offset);
+
+            rst_core_n = 1'b0;
+            #100;
+            rst_core_n = 1'b1;
+            released = $realtime;
+            wait (!config_done);
+            wait (config_done);
+            $display("RESTORE core %0.2f", ($realtime - released) / 20.0);
+        end
+    endtask
+
+    task automatic lag;
+        begin
+            repeat (3) @(posedge clk_ctrl);
+            repeat (WRITES) begin
+                pick = $unsigned($random(seed)) % 3;
+                @(negedge clk_ctrl);
+                reg_write = 1'b1;
+                reg_addr = pick + 1;
+                case (pick)
+                    0: begin
+                        width = 1 + $unsigned($random(seed)) % 32;
+                        height = 1 + $unsigned($random(seed)) % 32;
+                        reg_wdata = {18'd0, height, 2'd0, width};
+                    end
+                    1: reg_wdata = $random(seed);
+                    default: reg_wdata = $unsigned($random(seed)) % 512;
+                endcase
+                reg_req = 1'b1;
+                @(posedge clk_ctrl);
+                while (!reg_ack)
+                    @(posedge clk_ctrl);
+                value[pick] = reg_wdata;
+                acked[pick] = $realtime;
+                open[pick] = 1'b1;
+                @(negedge clk_ctrl);
+                reg_req = 1'b0;
+                while (reg_ack)
+                    @(negedge clk_ctrl);
+                repeat ($unsigned($random(seed)) % 4)
+                    @(negedge clk_ctrl);
+            end
+            #(LIMIT * 20.0 + 50);
+            $display("LAG %0.2f", worst);
+        end
+    endtask
+
     initial begin
         open[0] = 1'b0;
         open[1] = 1'b0;
         open[2] = 1'b0;
-        #100 rst_n = 1'b1;
-        wait (cfg_done);
-        repeat (3) @(posedge clk_ctrl);
-        repeat (WRITES) begin
-            pick = $unsigned($random(seed)) % 3;
-            @(negedge clk_ctrl);
-            reg_write = 1'b1;
-            reg_addr = pick + 1;
-            case (pick)
-                0: begin
-                    width = 1 + $unsigned($random(seed)) % 32;
-                    height = 1 + $unsigned($random(seed)) % 32;
-                    reg_wdata = {18'd0, height, 2'd0, width};
-                end
-                1: reg_wdata = $random(seed);
-                default: reg_wdata = $unsigned($random(seed)) % 512;
-            endcase
-            reg_req = 1'b1;
-            @(posedge clk_ctrl);
-            while (!reg_ack)
-                @(posedge clk_ctrl);
-            value[pick] = reg_wdata;
-            acked[pick] = $realtime;
-            open[pick] = 1'b1;
-            @(negedge clk_ctrl);
-            reg_req = 1'b0;
-            while (reg_ack)
-                @(negedge clk_ctrl);
-            repeat ($unsigned($random(seed)) % 4)
-                @(negedge clk_ctrl);
-        end
-        #(LIMIT * 20.0 + 50);
-        $display("LAG %0.2f", worst);
+        #100;
+        rst_core_n = 1'b1;
+        rst_ctrl_n = 1'b1;
+        wait (config_done);
+        if (test == "restore")
+            restore;
+        else
+            lag;
         if (errors == 0)
-            $display("PASS lag");
+            $display("PASS %0s", test);
         $finish;
     end
 
