@@ -75,6 +75,13 @@ flight_rev2                     signoff   +0.271   0.0      +0.099   0        0 
 release_1_2, base               signoff   +0.293   0.0      +0.075   0        0        1,019,279
 release_1_2, flight             signoff   +0.277   0.0      +0.099   0        0        1,023,086
 release_1_2, flight revision 2  signoff   +0.270   0.0      +0.099   0        0        1,023,086
+crossing_times                  check     not run  not run  not run  not run  not run  not run
+control_repair, cts             cts       +0.069   0.0      +0.057   not run  not run  not read
+control_repair, route           route     -0.157   -0.890   -0.036   0        not read not read
+control_repair, close           close     +0.079   0.0      +0.096   0        not read not read
+control_repair, base            signoff   +0.289   0.0      +0.107   0        0        1,019,178
+control_repair, flight          signoff   +0.271   0.0      +0.097   0        0        1,023,561
+control_repair, revision 2      signoff   +0.281   0.0      +0.097   0        0        1,023,561
 =============================== ========= ======== ======== ======== ======== ======== ===========
 
 The placement_buffer_chains runs used the first complete RTL (65,212
@@ -149,3 +156,10 @@ release_1_2 is the release run of all three configurations from an empty
 build folder on a clean clone of commit 614fc80 (a first run at commit
 1e6d593 failed the clock-tree own check on the free spares); its rows are
 sign-off's figures. handoff holds the hand-off views of each release.
+
+crossing_times measures the configuration crossing of the repaired control
+registers in simulation. control_repair lays all three configurations out
+again from synthesis after the repair of the control-domain reset, the
+configuration crossing and the timing of ``bist_en``; its cts, route and
+close rows are the stages' fresh-session readings in functional mode, and
+its sign-off rows sign-off's figures with ``--record``.

@@ -313,3 +313,39 @@ of these failed:
 
 In the full checks of this section no endpoint tied, so the extra sessions
 did not run there.
+
+Control repair
+--------------
+
+``make handoff handoff-flight`` and then ``make handoff-flight-b`` wrote
+and checked the views of the three databases of run control_repair in its
+build folder, at commit fb74a10, after its sign-offs. The memory test SDC
+files now hold case analysis only on ``scan_en`` and ``test_mode``, so
+``bist_en`` is timed in them (``set_case_analysis 0 [get_ports {bist_en}]``
+stands in the functional files alone).
+
+.. code-block:: text
+
+   base
+   func slow: worst slack max 0.0788, worst slack min 0.2661 (constraints)
+   mbist slow: worst slack max 0.0788, worst slack min 0.2661 (constraints)
+   func fast: worst slack max 2.7474, worst slack min 0.0963 (constraints)
+   mbist fast: worst slack max 2.5296, worst slack min 0.0963 (constraints)
+   mean table value 1.7596 / 1.1035 / 0.7335 at slow / typ / fast
+   handoff_check: all checks passed
+
+   flight (build/flight)
+   func slow: worst slack max 0.0801, worst slack min 0.2977 (constraints)
+   func fast: worst slack max 2.7413, worst slack min 0.0791 (constraints)
+   mbist fast: worst slack max 2.5296, worst slack min 0.0791 (constraints)
+   handoff_check: all checks passed
+
+   flight revision 2 (build/flight_b)
+   func slow: worst slack max 0.0798, worst slack min 0.2977 (constraints)
+   func fast: worst slack max 2.7467, worst slack min 0.0791 (constraints)
+   mbist fast: worst slack max 2.5307, worst slack min 0.0791 (constraints)
+   handoff_check: all checks passed (16.0 minutes, views and check)
+
+Each line is matched by the same figure read from the views (``hand-off``)
+at every corner. No endpoint tied in these checks either, so the tie
+comparison has still not run inside a full check.

@@ -9,7 +9,7 @@ sub-pixel fit and the four best matches of every search region. It is one
 flat block in IHP SG13G2 at 120 MHz, in an L-shaped outline whose northeast
 quarter is left to the camera pre-processor.
 
-![routed fncc](runs/ninth_route.png)
+![routed fncc](runs/control_repair.png)
 
 The specification is in [doc/](doc/): the plan with its floorplan, clocks
 and schedule (specification.rst), the ports, registers and records
@@ -20,77 +20,70 @@ integration needs (integration.rst).
 
 ## Status
 
-Release 1.2 makes the base the tapeout database with spare cells designed
-in, and adds revision 2 of the flight part, made in metal only. The base
-carries 84 clusters of spares (1,344 cells, 168 scan flip-flops, 23,166 um²,
-2.4% of the cell area), so that every point of the standard-cell area lies
-within 143 um of one. They raise utilization at detailed placement from
-51.2% to 51.8% and cost about 0.3 uW of leakage, and being off the clock
-tree they cost no clock power. The clock tree no longer lets the builder pad
-every bank with delay buffers: each clock gate taps the register tree ahead
-of its leaf instead, which removed 74 sg13g2_buf_16 and 705 of the base's
-1,596 hold buffers (run clock_balance). Revision 2 sets a frame flag in bit
-55 of a tile record whose map_last was misframed and reads ID 0x464E4302
-(Revision 2 in the interface chapter). It takes 35 spares on the flight
-database and changes no cell. The RTL of the base and flight stays frozen,
-and revision 2's RTL, model and bench changes are patches in eco/.
+The databases of this README were laid out again from synthesis after a
+repair of the RTL and constraints (run control_repair). The core side of
+the configuration crossing now sees a control-domain reset through its own
+synchronizers, so tpl_ready stays low from four core cycles after
+``rst_ctrl_n`` falls until the words sent after the release are taken.
+REGION, FLOOR and MASK_MIN cross together in one handshake, so a written
+value reaches the core within 11 control cycles for any sequence of writes
+(20 allowed, run crossing_times). Memory test mode no longer holds
+``bist_en`` by case analysis, so its rise and fall are timed with its
+budget in sign-off and in the hand-off SDC files, and the flow's timing
+reports fail on any port that no mode of its budget times. The spare cells,
+the clock tree and the flight and revision 2 steps are those of release
+1.2, and revision 2's RTL and bench patches in eco/ are rebased on the
+repaired sources.
 
-- Base (run ninth_route, commit ad089d6): SIGNOFF PASS with `--record`.
-- Flight (run fourth_flight, on the base of ninth_route): SIGNOFF PASS with
-  `--record`.
-- Flight revision 2 (run flight_rev2, commit b4a5b03): `make flight-b` took
-  35 spares and routed 78 nets again, and its sign-off with `--record` gave
-  SIGNOFF PASS with no cell added, removed, moved or resized.
-- Release run (run release_1_2): `make -k -j3 signoff
-  SIGNOFF_FLAGS=--release` on a clean clone of commit 614fc80 from an empty
-  build folder gave SIGNOFF PASS for fncc, fncc_flight and fncc_flight_b,
-  every own check passing on all three databases (scan shift, four-state
-  reset, hold share, clock tree, spares, grid comparison), status 0, in
-  129.6 minutes. It repeats the base and flight figures of the table to
-  the last digit; revision 2's setup slack came out 0.7 ps below run
-  flight_rev2's (+0.2703 against +0.2710 ns, cause not traced). A first
-  run at commit 1e6d593 gave the same three passes but failed the
-  clock-tree own check, which counted the 168 free spare flip-flops as
-  unclocked; the check now counts them apart, tied low.
-- Hand-off views of the three release databases pass their check at every
-  corner (run handoff).
+- Base, flight and flight revision 2 (run control_repair): on a clean clone
+  with an empty build folder, the stages up to the flight ECO at commit
+  b48ad33 and then `make -k -j3 signoff SIGNOFF_FLAGS=--record` at commit
+  fb74a10 ended with status 0. All three sign-offs gave SIGNOFF PASS and
+  every own check passed on each database (scan shift, four-state reset,
+  hold share, clock tree, spares, grid comparison). The commits between
+  the two change no input of a stage that had run.
+- ``bist_en`` in memory test mode on the base: setup +0.544 ns at the slow
+  corner, hold +0.228 ns at the fast corner, with sign-off's parasitics.
+- Hand-off views of the three databases pass their check at every corner
+  (run handoff, section Control repair).
+- Not yet done for these databases: a release run, in one make call at one
+  commit from a clean checkout. Release 1.2 (commit 614fc80, run
+  release_1_2) is the last release run; its databases precede the repair.
 
-Release 1.2 is commit 614fc80 for its flow, constraints, RTL, patches and
-sign-off configuration; later commits change the hand-off check and the
-documents. Figures in the table come from the runs named in it.
-Release 1.1 is commit 76c59ec, whose flow, constraints and sign-off
-configuration are those of commit 1d219c9; its figures are in that
-commit's README and in runs release_1_1, sixth_signoff and third_flight.
-Release 1.0 is commit 2f66f89.
+Figures in the table come from run control_repair, at commit fb74a10.
+Release 1.2 is commit 614fc80, release 1.1 commit 76c59ec (figures in
+runs release_1_1, sixth_signoff and third_flight) and release 1.0 commit
+2f66f89.
 
 | Target | Specification | Base | Flight | Flight revision 2 | Source |
 |---|---|---|---|---|---|
-| Power on the workload, typical corner | at most 70.5 mW (release 1.1: 63.96 mW, commit 76c59ec) | 63.41 mW | 63.46 mW | 63.49 mW | runs ninth_route, fourth_flight, flight_rev2 |
-| Core clock at the slow corner | 120 MHz, setup slack >= 0 | +0.293 ns | +0.277 ns | +0.271 ns | same runs |
-| Hold in every mode and corner | >= 0 with 40 ps (base) or 60 ps (flight) uncertainty | +0.075 ns | +0.099 ns | +0.099 ns | same runs |
-| Recovery and removal | >= 0 | met | met | met | same runs |
-| Tile interval | <= 4,400 cycles | 3,267 cycles | the same netlist logic | 3,267 cycles | bench workload, same runs |
+| Power on the workload, typical corner | at most 70.5 mW (release 1.1: 63.96 mW, commit 76c59ec) | 63.43 mW | 63.48 mW | 63.50 mW | run control_repair |
+| Core clock at the slow corner | 120 MHz, setup slack >= 0 | +0.289 ns | +0.271 ns | +0.281 ns | same run |
+| Hold in every mode and corner | >= 0 with 40 ps (base) or 60 ps (flight) uncertainty | +0.107 ns | +0.097 ns | +0.097 ns | same run |
+| Recovery and removal | >= 0 | met | met | met | same run |
+| Port budgets, bist_en included | as the locked limits | met | met | met | sign-off slack and constrained checks |
+| Tile interval | <= 4,400 cycles | 3,267 cycles | the same netlist logic | 3,267 cycles | bench workload, same run |
 | Peak latency | <= 6,000 cycles | 2,892 cycles | the same | 2,892 cycles | bench workload |
 | Template switch | counted in the search time | 6,089 cycles | the same | 6,089 cycles | bench workload |
 | 512x512 search | < 38 ms | 27.9 ms | the same | 27.9 ms | from the three figures above |
-| Cells | about 32,000 (limit 64,000) | 41,517 at FFT_WIDTH 16 (synthesis: 41,510 without buffers and ties) | the same | 41,738 in the patched RTL's synthesis (41,731) | sign-off size check |
+| Cells | about 32,000 (limit 64,000) | 41,576 at FFT_WIDTH 16 (41,570 without buffers and ties) | the same | 41,621 in the patched RTL's synthesis (41,615) | sign-off size check |
 | Die area | goal at most 4.62 mm² | 4.57 mm² (3024 x 1512 um) | the same outline (frozen) | the same (frozen) | sign-off goals |
-| Utilization of the L | 52% within one point | 51.8% after detailed placement, spares counted | - | - | `scripts/check_floorplan.tcl`, run eighth_route |
-| Spare cells | a cluster within about 150 um of every point | 84 clusters, 1,344 cells, every row point within 142.9 um | all unchanged | 35 taken, none moved | `flow/spares.tcl`, `scripts/spares.tcl` |
+| Utilization of the L | 52% within one point | 51.8% after detailed placement in run eighth_route; the floorplan check of CI holds it to one point | - | - | `scripts/check_floorplan.tcl` |
+| Spare cells | a cluster within about 150 um of every point | 84 clusters, 1,344 cells, every row point within 142.9 um | all unchanged | 39 taken, none moved | `flow/spares.tcl`, `scripts/spares.tcl` |
 | Max transition and capacitance | 1.5 ns (base), 1.0 ns (flight), and each pin's Liberty limits | met | met | met | sign-off electrical check |
-| Clock pin slew | 150 ps at the typical corner | 88.8 ps | 89.5 ps | 89.5 ps | sign-off clocks check |
-| Port register skew | 0.5 ns from the port registers' mean | 0.345 ns | 0.345 ns | 0.345 ns | sign-off clocks check |
-| Register clock skew | reported | 0.648 ns at the slow corner | 0.653 ns | 0.650 ns | sign-off clocks check |
-| Cells changed by the ECO | flight: at most 3% moved; revision 2: none added, removed, moved or resized | - | 232 added, none moved | none | sign-off frozen check and goals |
-| Hold buffers | < 8% of cell area | 1.44% | 1.80% | as the flight, plus 2 delay spares | `scripts/hold_share.tcl`, runs ninth_route, fourth_flight |
-| Static IR drop | 3% per rail | 0.080% worst rail | 0.080% | 0.080% | sign-off ir check |
+| Clock pin slew | 150 ps at the typical corner | 107.7 ps | 107.6 ps | 107.6 ps | sign-off clocks check |
+| Port register skew | 0.5 ns from the port registers' mean | 0.334 ns | 0.333 ns | 0.334 ns | sign-off clocks check |
+| Register clock skew | reported | 0.650 ns at the slow corner | 0.649 ns | 0.650 ns | sign-off clocks check |
+| Cells changed by the ECO | flight: at most 3% moved; revision 2: none added, removed, moved or resized | - | 269 added, none moved | none | sign-off frozen check and goals |
+| Hold buffers | < 8% of cell area | 1.30% | 1.73% | as the flight, plus 2 delay spares | `scripts/hold_share.tcl`, run control_repair |
+| Static IR drop | 3% per rail | 0.082% worst rail | 0.082% | 0.083% | sign-off ir check |
 | DRC and LVS | clean | clean (kit deck without its extra rules); LVS clean | the same | the same | sign-off drc and lvs checks |
-| Line and branch coverage | 90% | 95.8% and 95.8% | the same | 95.8% and 95.8% (patched copy) | sign-off coverage |
+| Line and branch coverage | 90% | 95.8% and 95.9% | the same | 95.8% and 95.9% (patched copy) | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | the same draw | 28 of 30, 19 of 20 (patched copy) | sign-off mutants, default draw |
 
 Closed: the specification, interface and arithmetic chapters, the reference
-model and word-length analysis, the RTL of every unit (frozen at commit
-36af86e for the base and flight), the testbench (eleven runs, all passing),
+model and word-length analysis, the RTL of every unit (that of the base and flight at commit b33aa9f,
+after the control repair), the testbench (eleven runs, all passing),
 the constraints of the three modes and of the flight stepping, and the
 flow from synthesis to GDS through `make`, with clock gating by register
 bank, scan chains, spare cells placed before global placement, port
@@ -108,9 +101,9 @@ copy, and its stage takes spares by a recipe found by query. The own
 scripts (scan shift through every chain, four-state reset, hold share,
 clock tree, the spare check, and for the ECOs the grid comparison) run on
 every database. The hand-off views are built by `make handoff`,
-`handoff-flight` and `handoff-flight-b`; on the three release 1.2
-databases they pass their check at the slow, typical and fast corners (run
-handoff, section Release 1.2). The review of the spare-cell plan
+`handoff-flight` and `handoff-flight-b`; on the three databases of run
+control_repair they pass their check at the slow, typical and fast corners
+(run handoff, section Control repair). The review of the spare-cell plan
 and revision 2 is in the design review (SP1 to SP9, RV1 to RV8).
 
 Open: no target and no sign-off item is pending, and signoff/pending is
@@ -128,7 +121,8 @@ stuck-at fault on a bank's load condition is not observable by scan
 which shifts every later tile of its region, is described in the interface
 chapter but not tested (the frame run moves map_last within 128 beats).
 No spare cluster holds an antenna diode, so a later change relies on its
-routing and spare buffers for antenna rules (review finding SP5). The hand-off check's comparison of endpoints whose paths tie in
+routing and spare buffers for antenna rules (review finding SP5); revision
+2 on the repaired flight database needed four spare buffers for that. The hand-off check's comparison of endpoints whose paths tie in
 slack ran on the release base through the check's own procedures and on
 made-up inputs; in the full checks of the release no endpoint tied, so it
 has not yet run inside one (run handoff). The close
@@ -140,7 +134,10 @@ half-shadowed maps in 80 of 100, where exact arithmetic ranks it first in
 all (Word-length analysis in the Arithmetic chapter). The cell count is
 30% above the planned 32,000, because the word-length analysis needs 16-bit
 words and the multipliers map larger than the plan assumed. Surviving
-mutants are listed in doc/verification.rst.
+mutants are listed in the Mutants section of the Verification chapter.
+The bench's 23-cycle bound on ``config_done`` after a core reset is a
+measured figure of the block (20.7 cycles at most in run crossing_times),
+not a derived one.
 
 ## Building and testing
 
