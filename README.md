@@ -145,9 +145,9 @@ The test command is `make ci`, which `.ci/run` calls: the sign-off
 command's lock, design, bench, coverage and mutant checks, the bench of
 the patched copy of flight revision 2, and the flow through synthesis,
 floorplan, power grid, scan replacement, spare cells, global and detailed
-placement, with the floorplan check and the early sign-off of the placed
-database. It took 6 minutes on 15 cores on a clean clone of commit
-79a570a with an empty HOME, before the revision 2 bench was added.
+placement, with the port timing check, the floorplan check and the early
+sign-off of the placed database. It took 17 minutes on 15 cores on a clean
+clone of commit dc99031 with an empty HOME.
 
 | Command | What it does |
 |---|---|
