@@ -4,6 +4,7 @@ module control_regs (
     input  wire        clk_core,
     input  wire        core_rst_n,
     input  wire        ctrl_rst_core_n,
+    input  wire        core_rst_ctrl_n,
 
     input  wire        reg_req,
     output reg         reg_ack,
@@ -84,6 +85,7 @@ module control_regs (
     reg  [3:0]  status_hold_events;
 
     wire        cfg_ack_seen;
+    wire        core_running;
     wire        status_req_seen;
     reg         status_ack;
 
@@ -107,7 +109,9 @@ module control_regs (
     wire        cfg_req_seen;
     wire        ctrl_running;
     wire        cfg_take;
+    wire        cfg_skip;
     reg         cfg_ack;
+    reg         cfg_armed;
     reg         cfg_received;
     wire        status_ack_seen;
     wire        core_ready;
@@ -230,10 +234,21 @@ module control_regs (
         .q     (cfg_ack_seen)
     );
 
+    // The core reset reaches this domain through its own reset_sync and is
+    // synchronized again, as the control reset is in the core. While it is
+    // low no word is sent, a request in flight is withdrawn, and every word
+    // is marked to be sent again once the core runs.
+    sync_2ff u_core_running_sync (
+        .clk   (clk_ctrl),
+        .rst_n (ctrl_rst_n),
+        .d     (core_rst_ctrl_n),
+        .q     (core_running)
+    );
+
     // the synchronized acknowledge reads low for two cycles after a reset
     // even when the core still holds it high, so the sender waits first
     assign ctrl_ready = (ctrl_settle == 2'd3);
-    assign cfg_idle   = ~cfg_req & ~cfg_loaded & ~cfg_ack_seen & ctrl_ready;
+    assign cfg_idle   = ~cfg_req & ~cfg_loaded & ~cfg_ack_seen & ctrl_ready & core_running;
     assign cfg_start  = cfg_idle & cfg_pending;
 
     // a core that has lost its copy reports config_done low, and two status
@@ -264,20 +279,22 @@ module control_regs (
             cfg_req     <= 1'b0;
             status_age  <= 2'd0;
         end else begin
-            if (resend | write_region | write_floor | write_mask_min) begin
+            if (resend | ~core_running | write_region | write_floor | write_mask_min) begin
                 cfg_pending <= 1'b1;
             end else if (cfg_start) begin
                 cfg_pending <= 1'b0;
             end
 
-            if (resend) begin
+            if (resend | ~core_running) begin
                 cfg_round <= 1'b1;
             end else if (cfg_round & cfg_idle & ~cfg_pending) begin
                 cfg_round <= 1'b0;
             end
 
             cfg_loaded <= cfg_start;
-            if (cfg_loaded) begin
+            if (!core_running) begin
+                cfg_req <= 1'b0;
+            end else if (cfg_loaded) begin
                 cfg_req <= 1'b1;
             end else if (cfg_ack_seen) begin
                 cfg_req <= 1'b0;
@@ -311,12 +328,21 @@ module control_regs (
         .q     (ctrl_running)
     );
 
-    assign cfg_take = cfg_req_seen & ~cfg_ack & ctrl_running;
+    // After a core reset a request is taken only once the line has been
+    // seen low, since a request raised before the release may hold a word
+    // loaded before later writes. The control domain withdraws such a
+    // request when it sees the core reset. A reset short enough for the core
+    // to leave it first finds the request still up, and acknowledges it
+    // unread; the control domain then sends every word again. core_ready
+    // waits until the request synchronizer holds a sample of the line.
+    assign cfg_take = cfg_req_seen & ~cfg_ack & ctrl_running & cfg_armed;
+    assign cfg_skip = cfg_req_seen & ~cfg_ack & ~cfg_armed & core_ready;
     assign cfg_done = cfg_received & ctrl_running;
 
     always @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
             cfg_ack      <= 1'b0;
+            cfg_armed    <= 1'b0;
             cfg_received <= 1'b0;
             cfg_width    <= 6'd32;
             cfg_height   <= 6'd32;
@@ -329,7 +355,13 @@ module control_regs (
                 cfg_received <= 1'b1;
             end
 
-            if (cfg_take) begin
+            if (core_ready & ~cfg_req_seen) begin
+                cfg_armed <= 1'b1;
+            end
+
+            if (cfg_skip) begin
+                cfg_ack <= 1'b1;
+            end else if (cfg_take) begin
                 cfg_ack      <= 1'b1;
                 cfg_width    <= cfg_hold_data[5:0];
                 cfg_height   <= cfg_hold_data[11:6];

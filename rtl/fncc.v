@@ -53,6 +53,7 @@ module fncc #(
     wire core_rst_n;
     wire ctrl_rst_n;
     wire ctrl_rst_core_n;
+    wire core_rst_ctrl_n;
     wire datapath_rst_n;
     wire bist_hold;
     wire bist_active;
@@ -78,6 +79,13 @@ module fncc #(
         .rst_out_n (ctrl_rst_core_n)
     );
 
+    reset_sync u_core_reset_ctrl (
+        .clk       (clk_ctrl),
+        .rst_in_n  (rst_core_n),
+        .test_mode (test_mode),
+        .rst_out_n (core_rst_ctrl_n)
+    );
+
     // control registers
     wire [5:0]  cfg_width;
     wire [5:0]  cfg_height;
@@ -99,6 +107,7 @@ module fncc #(
         .clk_core          (clk_core),
         .core_rst_n        (core_rst_n),
         .ctrl_rst_core_n   (ctrl_rst_core_n),
+        .core_rst_ctrl_n   (core_rst_ctrl_n),
         .reg_req           (reg_req),
         .reg_ack           (reg_ack),
         .reg_write         (reg_write),

@@ -36,6 +36,7 @@ module tb_control_regs;
     always #4.1665 clk_core = ~clk_core;
 
     wire        ctrl_rst_core_n;
+    wire        core_rst_ctrl_n;
 
     reset_sync u_ctrl_reset_core (
         .clk       (clk_core),
@@ -44,12 +45,20 @@ module tb_control_regs;
         .rst_out_n (ctrl_rst_core_n)
     );
 
+    reset_sync u_core_reset_ctrl (
+        .clk       (clk_ctrl),
+        .rst_in_n  (core_rst_n),
+        .test_mode (1'b0),
+        .rst_out_n (core_rst_ctrl_n)
+    );
+
     control_regs dut (
         .clk_ctrl          (clk_ctrl),
         .ctrl_rst_n        (ctrl_rst_n),
         .clk_core          (clk_core),
         .core_rst_n        (core_rst_n),
         .ctrl_rst_core_n   (ctrl_rst_core_n),
+        .core_rst_ctrl_n   (core_rst_ctrl_n),
         .reg_req           (reg_req),
         .reg_ack           (reg_ack),
         .reg_write         (reg_write),

@@ -28,6 +28,7 @@ module tb_crossing_times;
     wire        core_rst_n;
     wire        ctrl_rst_n;
     wire        ctrl_rst_core_n;
+    wire        core_rst_ctrl_n;
 
     reset_sync u_core_reset (
         .clk       (clk_core),
@@ -50,6 +51,13 @@ module tb_crossing_times;
         .rst_out_n (ctrl_rst_core_n)
     );
 
+    reset_sync u_core_reset_ctrl (
+        .clk       (clk_ctrl),
+        .rst_in_n  (rst_core_n),
+        .test_mode (1'b0),
+        .rst_out_n (core_rst_ctrl_n)
+    );
+
     reg         reg_req = 1'b0;
     reg         reg_write = 1'b0;
     reg  [5:0]  reg_addr = 6'd0;
@@ -68,6 +76,7 @@ module tb_crossing_times;
         .clk_core          (clk_core),
         .core_rst_n        (core_rst_n),
         .ctrl_rst_core_n   (ctrl_rst_core_n),
+        .core_rst_ctrl_n   (core_rst_ctrl_n),
         .reg_req           (reg_req),
         .reg_ack           (reg_ack),
         .reg_write         (reg_write),
