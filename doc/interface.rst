@@ -126,9 +126,10 @@ tpl_ready is high only while all of these hold:
 - no tile or template is in flight and no record is waiting in the result
   queue.
 
-The second and third conditions are judged only for the first beat of a
-template. The template's other 127 beats are always taken while the first
-condition holds.
+The configuration part of the first condition, and the second and third
+conditions, are judged only for the first beat of a template. The
+template's other 127 beats are always taken while the core is out of reset
+and out of memory test mode.
 
 The first beat of a template starts a search region. At that beat the
 block clears ``STATUS.tpl_valid``, sets ``STATUS.region_active`` and copies
@@ -316,7 +317,8 @@ their reset values, an access in progress is abandoned, and ERROR is
 cleared. When the reset ends, the control domain sends every configuration
 word again, so the core's configuration copy also returns to the reset
 values. tpl_ready falls within four ``clk_core`` cycles after ``rst_ctrl_n``
-falls and stays low until every word has arrived again, so a template
+falls, or after the last beat of a template whose first beat has already
+been taken, and stays low until every word has arrived again. A template
 offered meanwhile waits and is judged against the resent values. A template
 whose first beat is taken before tpl_ready falls uses the configuration
 from before the reset.
