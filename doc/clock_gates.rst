@@ -24,7 +24,7 @@ bist_dout                        clk_core 64   ``u_bist_port.read_3``           
 u_tile_loader.shift_data         clk_core 64   load condition                    u_tile_loader.shift_data (57), u_tile_loader.q (7)
 res_data                         clk_core 56   load condition                    res_data (56)
 pick_floor                       clk_core 52   load condition                    pick_floor (32), mask_min (9), u_sequencer.work_height (5), u_sequencer.work_width (5), u_sequencer.region_counted (1)
-cfg_floor                        clk_core 51   ``u_control_regs.cfg_take``       cfg_floor (32), cfg_mask_min (9), cfg_height (5), cfg_width (5)
+cfg_floor                        clk_core 51   load condition                    cfg_floor (32), cfg_mask_min (9), cfg_height (5), cfg_width (5)
 u_control_regs.cfg_hold_data     clk_ctrl 51   ``u_control_regs.cfg_start``      u_control_regs.cfg_hold_data (51)
 tile_beat0                       clk_core 48   load condition                    tile_beat0 (18), u_picker.threshold (16), u_picker.exp_c (8), u_picker.exp_e (5), u_picker.final_tile (1)
 u_normalizer.pending_word        clk_core 40   ``u_normalizer.pending_load``     u_normalizer.pending_word (32), u_normalizer.pending_addr (8)

@@ -293,8 +293,9 @@ core by a four-phase request and acknowledge between the clock domains. The
 core takes it into its configuration copy, which a template's first beat
 copies into the region's working copy. A write during a search region
 therefore changes only later regions. A word reaches the core copy at most
-20 control cycles after its write is acknowledged, and a template
-whose first beat is taken before that uses the previous value. STATUS,
+20 control cycles after its write is acknowledged, or after the release of
+a core reset in progress at the acknowledge, and a template whose first
+beat is taken before that uses the previous value. STATUS,
 ERROR events and TILES are sent from the core the same way, and a read
 returns the last value received. It lags the core by at most 20 control
 cycles, except in ``STATUS.config_done`` and in the first 20 control cycles
@@ -308,9 +309,10 @@ Resets
 ``rst_core_n`` alone resets the core domain. Every tile, template and record
 in flight is dropped, including a record in the middle of its beats, the
 template spectra are marked invalid, the region is abandoned, and the
-region number restarts at 0. The control domain then sends every
-configuration word again, and tpl_ready stays low until that has finished.
-Register contents are unchanged.
+region number restarts at 0. Register contents are unchanged. After the
+release the control domain sends every configuration word again, with the
+values last written, including those written during the reset, and
+tpl_ready stays low until that has finished.
 
 ``rst_ctrl_n`` alone resets the control domain. The registers return to
 their reset values, an access in progress is abandoned, and ERROR is

@@ -349,12 +349,22 @@ only before the flag is cleared, so it never counts as received. The
 sequencer's ``tpl_allow`` is gated by ``cfg_done`` after its register, so
 tpl_ready falls at the third or fourth ``clk_core`` edge after the
 assertion.
-After either
-reset, each side waits three cycles of its own clock before its first
-request, because its synchronized acknowledge reads low for two cycles even
-when the other side still holds it high. The control side sends the words
-again when the status shows ``config_done`` low in two status words
-received after its last round.
+
+The control side sees the core reset the same way, through
+``u_core_reset_ctrl`` and ``u_core_running_sync``. While ``core_running``
+is low it starts no handshake, withdraws a request in flight and marks
+every word to be sent again, so the first word that the core takes after
+the release was loaded after every write made during the reset. The core
+takes a request only after it has seen the request line low since its
+reset (``cfg_armed``). A reset short enough for the core to leave it before
+the control side has withdrawn the request finds the line still high, and
+that request is acknowledged without being taken.
+
+After either reset, each side waits three cycles of its own clock before
+its first request, because its synchronized acknowledge reads low for two
+cycles even when the other side still holds it high. The control side also
+sends the words again when the status shows ``config_done`` low in two
+status words received after its last round.
 
 Memory test port
 ----------------
@@ -414,9 +424,9 @@ memory test in mid-tile         the datapath is held in reset, the sequencer dro
                                 flags, tile count and tiles in flight, the picker and loaders
                                 flush, and the result queue, a region record already handed
                                 over and the region number are kept
-core reset alone                every core unit resets, the core reports ``config_done`` low,
-                                the control side sends the words again, and ``tpl_allow``
-                                waits for ``cfg_done``
+core reset alone                every core unit resets, the control side withdraws its request
+                                and sends the words again after the release with every value
+                                written meanwhile, and ``tpl_allow`` waits for ``cfg_done``
 control reset alone             the registers take their reset values, ``cfg_done`` falls at
                                 the assertion and rises when the words sent after the release
                                 are taken, so the core copy returns to the reset values, and the

@@ -87,10 +87,13 @@ then. The 23 control cycles after a core reset are the block's own figure,
 below the Interface chapter's 50.
 ``tests/unit/control_regs/crossing_times.py`` simulates ``control_regs``
 with the block's reset synchronizers at 600 random clock phases and reset
-times, and found ``config_done`` at most 20.7 control cycles after a core
+times, and found ``config_done`` at most 14.0 control cycles after a core
 reset and 15.0 after a control reset. In the same trials, 200 random writes
 each reached the core copy at most 10.7 control cycles after their
-acknowledge (run crossing_times). The control side sends the words again only on a status
+acknowledge, and in 12 core resets per trial, some shorter than a
+``clk_core`` cycle, the core copy held every value written before the
+release, including those written during the reset, when ``cfg_done`` rose
+(run crossing_times). The control side sends the words again only on a status
 word that is certain to be new, and the check fails a sender that acts on
 an older one, which sends them twice and reads 1 five control cycles later
 or more.

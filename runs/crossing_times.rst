@@ -18,14 +18,40 @@ reset of 100 ns and reads ``config_done`` as a STATUS read returns it. The
 lag test makes 200 back-to-back writes of random REGION, FLOOR and
 MASK_MIN values, each a full four-phase access with up to three idle
 cycles after it, and fails a value that is not in the core copy 20 control
-cycles after its acknowledge unless its register was written again. On the
-RTL of commit b33aa9f:
+cycles after its acknowledge unless its register was written again. The
+reset test applies 12 core resets, a quarter of them shorter than 8.2 ns
+and the others held through up to four writes and up to 400 ns more, with
+up to two writes before each. It fails when the core copy differs from the last
+written values as ``cfg_done`` rises after a release, and times a word
+written during a reset from the release. On the RTL of commit 63599d7:
 
 .. code-block:: text
 
-   crossing_times: 600 trials; config_done at most 14.99 control cycles after a control reset and 20.71 after a
-       core reset; words in the core copy at most 10.67 cycles after their acknowledge, 0 later than 20
+   crossing_times: 600 trials; config_done at most 14.99 control cycles after a control reset and 13.99 after a
+       core reset; words in the core copy at most 10.67 cycles after their acknowledge or the core's release,
+       0 later than 20 or stale when cfg_done rose; cfg_done at most 9.36 cycles after a core release with writes
    crossing_times: PASS
+
+In these trials the core acknowledged a request without taking it, after a
+reset too short for the control side to withdraw the request first, in 13
+of the 240 resets of seeds 1 to 20 (counted with a monitor on ``cfg_skip``
+in a copy of the testbench).
+
+The RTL of commit b33aa9f, with the control side's new port added unused,
+fails the reset test (40 trials):
+
+.. code-block:: text
+
+   crossing_times: 40 trials; config_done at most 14.89 control cycles after a control reset and 20.38 after a
+       core reset; words in the core copy at most 11.63 cycles after their acknowledge or the core's release,
+       441 later than 20 or stale when cfg_done rose; cfg_done at most 17.60 cycles after a core release with writes
+   crossing_times: FAIL
+   FAIL word 1: 6cc0ffd9 in the core copy when cfg_done rose 2.19 control cycles after a release, 579485af written
+   FAIL word 2: 000000fb in the core copy when cfg_done rose 2.19 control cycles after a release, 0000012c written
+
+Its restore figure after a core reset, 20.71 over 600 trials, falls to
+13.99 because the control side now learns of the reset directly instead of
+from two status words.
 
 The same script on two other copies of ``control_regs`` (``--rtl``, 100
 trials each):

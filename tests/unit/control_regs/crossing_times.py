@@ -49,7 +49,10 @@ def trial(point):
     restore, _ = figures("restore", ["+phase=%.3f" % phase, "+offset=%.3f" % offset],
                          r"^RESTORE (\w+) ([0-9.]+)$", ["control", "core"])
     lag, failures = figures("lag", ["+phase=%.3f" % phase, "+seed=%d" % seed], r"^(LAG) ([0-9.]+)$", ["LAG"])
-    return restore["control"], restore["core"], lag["LAG"], failures
+    reset, reset_failures = figures("reset", ["+phase=%.3f" % phase, "+seed=%d" % seed],
+                                    r"^(LAG|READY) ([0-9.]+)$", ["LAG", "READY"])
+    return (restore["control"], restore["core"], max(lag["LAG"], reset["LAG"]), failures + reset_failures,
+            reset["READY"])
 
 
 with ThreadPoolExecutor(args.threads) as pool:
@@ -58,9 +61,11 @@ control = max(result[0] for result in results)
 core = max(result[1] for result in results)
 lag = max(result[2] for result in results)
 late = sum(result[3] for result in results)
+ready = max(result[4] for result in results)
 print("crossing_times: %d trials; config_done at most %.2f control cycles after a control reset and %.2f after a "
-      "core reset; words in the core copy at most %.2f cycles after their acknowledge, %d later than %.0f"
-      % (len(results), control, core, lag, late, LAG_LIMIT))
+      "core reset; words in the core copy at most %.2f cycles after their acknowledge or the core's release, "
+      "%d later than %.0f or stale when cfg_done rose; cfg_done at most %.2f cycles after a core release with writes"
+      % (len(results), control, core, lag, late, LAG_LIMIT, ready))
 passed = control < RESTORE_LIMIT and core < RESTORE_LIMIT and late == 0 and lag <= LAG_LIMIT
 print("crossing_times: %s" % ("PASS" if passed else "FAIL"))
 sys.exit(0 if passed else 1)

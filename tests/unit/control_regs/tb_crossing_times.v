@@ -107,6 +107,7 @@ module tb_crossing_times;
     reg  [31:0] value [0:2];
     realtime    acked [0:2];
     reg         open [0:2];
+    reg         in_reset = 1'b0;
     real        worst = 0.0;
     integer     errors = 0;
     integer     index;
@@ -122,17 +123,20 @@ module tb_crossing_times;
         endcase
     endfunction
 
+    // a word written during a core reset is timed from the release
     always @(posedge clk_core) begin
-        for (index = 0; index < 3; index = index + 1) begin
-            if (open[index] && core_copy(index) == value[index]) begin
-                if (($realtime - acked[index]) / 20.0 > worst)
-                    worst = ($realtime - acked[index]) / 20.0;
-                open[index] = 1'b0;
-            end else if (open[index] && $realtime - acked[index] > LIMIT * 20.0) begin
-                $display("FAIL word %0d: %08h not in the core copy %0d control cycles after its acknowledge",
-                         index, value[index], LIMIT);
-                errors = errors + 1;
-                open[index] = 1'b0;
+        if (rst_core_n && !in_reset) begin
+            for (index = 0; index < 3; index = index + 1) begin
+                if (open[index] && core_copy(index) == value[index]) begin
+                    if (($realtime - acked[index]) / 20.0 > worst)
+                        worst = ($realtime - acked[index]) / 20.0;
+                    open[index] = 1'b0;
+                end else if (open[index] && $realtime - acked[index] > LIMIT * 20.0) begin
+                    $display("FAIL word %0d: %08h not in the core copy %0d control cycles after its acknowledge",
+                             index, value[index], LIMIT);
+                    errors = errors + 1;
+                    open[index] = 1'b0;
+                end
             end
         end
     end
@@ -199,6 +203,94 @@ module tb_crossing_times;
         end
     endtask
 
+    // Writes around and during core resets of any width. When cfg_done
+    // rises after a release, the core copy must hold every value acknowledged
+    // before it, and a word written during the reset must arrive within 20
+    // control cycles of the release.
+    localparam integer RESETS = 12;
+
+    reg  [31:0] written [0:2];
+    real        worst_release = 0.0;
+    integer     writes;
+    integer     word;
+
+    task automatic write_word(input integer word);
+        begin
+            @(negedge clk_ctrl);
+            reg_write = 1'b1;
+            reg_addr = word + 1;
+            case (word)
+                0: begin
+                    width = 1 + $unsigned($random(seed)) % 32;
+                    height = 1 + $unsigned($random(seed)) % 32;
+                    reg_wdata = {18'd0, height, 2'd0, width};
+                end
+                1: reg_wdata = $random(seed);
+                default: reg_wdata = $unsigned($random(seed)) % 512;
+            endcase
+            reg_req = 1'b1;
+            @(posedge clk_ctrl);
+            while (!reg_ack)
+                @(posedge clk_ctrl);
+            value[word] = reg_wdata;
+            written[word] = reg_wdata;
+            acked[word] = $realtime;
+            open[word] = 1'b1;
+            @(negedge clk_ctrl);
+            reg_req = 1'b0;
+            while (reg_ack)
+                @(negedge clk_ctrl);
+        end
+    endtask
+
+    task automatic core_resets;
+        begin
+            written[0] = {18'd0, 6'd32, 2'd0, 6'd32};
+            written[1] = 32'h00000100;
+            written[2] = 32'd32;
+            repeat (RESETS) begin
+                repeat ($unsigned($random(seed)) % 3)
+                    write_word($unsigned($random(seed)) % 3);
+
+                // assert in any phase, with a write in flight or not
+                #($unsigned($random(seed)) % 400 / 10.0);
+                in_reset = 1'b1;
+                rst_core_n = 1'b0;
+                if ($unsigned($random(seed)) % 4 == 0) begin
+                    #(0.2 + $unsigned($random(seed)) % 80 / 10.0);
+                end else begin
+                    writes = $unsigned($random(seed)) % 5;
+                    repeat (writes)
+                        write_word($unsigned($random(seed)) % 3);
+                    #($unsigned($random(seed)) % 4000 / 10.0);
+                end
+                rst_core_n = 1'b1;
+                released = $realtime;
+                for (word = 0; word < 3; word = word + 1)
+                    if (open[word])
+                        acked[word] = released;
+                in_reset = 1'b0;
+
+                @(posedge clk_core);
+                wait (cfg_done);
+                @(negedge clk_core);
+                for (word = 0; word < 3; word = word + 1) begin
+                    if (core_copy(word) != written[word]) begin
+                        $display("FAIL word %0d: %08h in the core copy when cfg_done rose %0.2f control cycles after a release, %08h written",
+                                 word, core_copy(word), ($realtime - released) / 20.0, written[word]);
+                        errors = errors + 1;
+                    end
+                end
+                if (($realtime - released) / 20.0 > worst_release)
+                    worst_release = ($realtime - released) / 20.0;
+                #($unsigned($random(seed)) % 600);
+            end
+            #(LIMIT * 20.0 + 50);
+            $display("LAG %0.2f", worst);
+            $display("READY %0.2f", worst_release);
+        end
+    endtask
+
     initial begin
         open[0] = 1'b0;
         open[1] = 1'b0;
@@ -209,6 +301,8 @@ module tb_crossing_times;
         wait (config_done);
         if (test == "restore")
             restore;
+        else if (test == "reset")
+            core_resets;
         else
             lag;
         if (errors == 0)
