@@ -127,10 +127,11 @@ beside that net's driver. After routing, the close stage puts an
 
 Both resets are active low and may be asserted asynchronously in any
 cycle. ``rst_core_n`` is released through the two-flop ``reset_sync``
-``u_core_reset`` on ``clk_core``, and ``rst_ctrl_n`` through
-``u_ctrl_reset`` on ``clk_ctrl`` and through ``u_ctrl_reset_core`` on
-``clk_core``, which tells the core's side of the configuration crossing
-that the control domain is in reset. Each port is bounded to 8.333 ns to every
+``u_core_reset`` on ``clk_core`` and through ``u_core_reset_ctrl`` on
+``clk_ctrl``, and ``rst_ctrl_n`` through ``u_ctrl_reset`` on ``clk_ctrl``
+and through ``u_ctrl_reset_core`` on ``clk_core``. The second synchronizer
+of each port tells the other side of the configuration crossing that the
+domain is in reset. Each port is bounded to 8.333 ns to every
 reset pin that it reaches, in every mode, with no hold check. With
 ``test_mode`` high the ports act on the flip-flops directly, to keep shift
 from resetting the chains, so the tester must hold both resets high during
