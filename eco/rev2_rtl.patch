@@ -1,6 +1,6 @@
 --- a/rtl/control_regs.v
 +++ b/rtl/control_regs.v
-@@ -37,7 +37,7 @@
+@@ -38,7 +38,7 @@
      localparam [5:0]  ADDR_ERROR    = 6'h05;
      localparam [5:0]  ADDR_TILES    = 6'h06;
  
@@ -11,7 +11,7 @@
          input [5:0] value;
 --- a/rtl/fncc.v
 +++ b/rtl/fncc.v
-@@ -629,6 +629,7 @@
+@@ -638,6 +638,7 @@
      wire [4:0]   pick_tile_y;
      wire         pick_final;
      wire         pick_overflow;
@@ -19,7 +19,7 @@
      wire [7:0]   pick_region;
      wire [31:0]  pick_floor;
      wire         read_grant;
-@@ -664,6 +665,7 @@
+@@ -673,6 +674,7 @@
          .tile_region   (pick_region),
          .tile_final    (pick_final),
          .tile_overflow (pick_overflow),
@@ -27,7 +27,7 @@
          .read_grant    (read_grant),
          .read_en       (picker_read_en),
          .read_addr     (picker_read_addr),
-@@ -711,6 +713,7 @@
+@@ -720,6 +722,7 @@
          .cfg_done          (cfg_done),
          .tile_allow        (tile_allow),
          .tile_start        (tile_start),
@@ -35,7 +35,7 @@
          .tpl_allow         (tpl_allow),
          .tpl_start         (tpl_start),
          .tpl_done          (tpl_done),
-@@ -768,6 +771,7 @@
+@@ -777,6 +780,7 @@
          .pick_tile_y       (pick_tile_y),
          .pick_final        (pick_final),
          .pick_overflow     (pick_overflow),
