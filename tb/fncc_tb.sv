@@ -571,13 +571,13 @@ module fncc_tb;
   endfunction
 
   // zero-sum masked values, noise elsewhere
-  function automatic void bench_sparse_template(int template, int count);
+  function automatic void bench_sparse_template(int template, int count, int spacing = 25);
     logic [15:0] half;
     int masked;
     int value;
     masked = 0;
     for (int pixel = 0; pixel < 256; pixel++) begin
-      if (pixel % 25 == 3 && masked < count) begin
+      if (pixel % spacing == 3 && masked < count) begin
         value = (masked % 2 == 0 ? 1 : -1) * (20 + 3 * (masked / 2));
         half = {1'b1, 6'd0, 9'(value)};
         masked++;
@@ -1496,11 +1496,111 @@ module fncc_tb;
     wait_region_done(3, 20000);
   endtask
 
+  // configuration written during a core reset
+
+  // The core is held in reset for length control cycles from a given phase of
+  // clk_core, and the writes start delay cycles into it, back to back. The
+  // template and one tile are offered from the release.
+  task automatic core_reset_writes(int region, real fraction, int length, int delay,
+                                   logic [5:0] addresses [$], logic [31:0] values [$], string what);
+    realtime written;
+    real phase;
+    wait_core_phase(fraction);
+    phase = $realtime - core_edge_at;
+    #(0.6) rst_core_n = 1'b0;
+    written = 0.0;
+    fork
+      begin
+        ctrl_cycles(length);
+        #(2.3) rst_core_n = 1'b1;
+        release_at = $realtime;
+        tpl_jobs.push_back(template_job(region));
+        map_jobs.push_back(tile_job(region, 0));
+      end
+      begin
+        ctrl_cycles(delay);
+        reg_write_chain(addresses, values, -1);
+        written = $realtime;
+      end
+    join
+    if (written > release_at - STATUS_LAG * ctrl_period_ns)
+      fail($sformatf("%s: writes not done %0d control cycles before the release", what, STATUS_LAG));
+    wait_template_beats(region, 1, 20000);
+    note($sformatf("%s: reset of %0d control cycles from %0.3f ns after a core edge, writes from cycle %0d, template taken %0.2f control cycles after the release",
+                   what, length, phase + 0.6, delay, (template_first_at[region] - release_at) / ctrl_period_ns));
+  endtask
+
+  // plan entry and records of a case region
+  function automatic void bench_case_region(int region, int source);
+    for (int field = 0; field < 8; field++)
+      plan_mem[8 * region + field] = plan_mem[8 * source + field];
+  endfunction
+
+  // 50 mask bits, refused by the old MASK_MIN 100 and empty under the new FLOOR
+  task automatic config_in_core_reset(int region, int step);
+    logic [5:0] addresses [$];
+    logic [31:0] values [$];
+    logic [31:0] data;
+    string what;
+    what = $sformatf("REGION, FLOOR and MASK_MIN in core reset %0d", step);
+    bench_region(region, 32'hffffffff, 32'h00000001, BENCH_TEMPLATE, 1'b0);
+    bench_empty_records(region, 0);
+    reg_write_word(ADDR_REGION, 32'h00000102);
+    reg_write_word(ADDR_FLOOR, 32'h00000000);
+    reg_write_word(ADDR_MASK_MIN, 32'd100);
+    settle_config();
+    reg_expect(ADDR_STATUS, ST_CONFIG_DONE, {what, ": STATUS before the reset"});
+
+    addresses = '{ADDR_REGION, ADDR_FLOOR, ADDR_MASK_MIN};
+    values = '{32'h00000101, 32'hffffffff, 32'h00000001};
+    core_reset_writes(region, step / 5.0, 100 + 30 * step, 3 + 5 * step, addresses, values, what);
+    expect_config(32'h00000101, 32'hffffffff, 32'h00000001, {what, ": registers after the release"});
+    wait_template_done(region, 20000);
+    core_cycles(4000);
+    reg_read_word(ADDR_ERROR, data);
+    if (data != 32'd0) begin
+      fail($sformatf("%s: ERROR reads %08h after the template, expected 0 (template judged against the old MASK_MIN)",
+                     what, data));
+      reg_write_word(ADDR_ERROR, data);
+      return;
+    end
+    wait_region_done(region, 20000);
+  endtask
+
+  // Two writes to FLOOR in the reset, the first of them also the value
+  // written before it. The region must use the second.
+  task automatic floor_twice_in_core_reset(int region, int step);
+    logic [5:0] addresses [$];
+    logic [31:0] values [$];
+    logic [31:0] first;
+    string what;
+    first = step % 2 == 0 ? 32'hffffffff : 32'h00000000;
+    what = $sformatf("FLOOR %08h then %08h in core reset %0d", first, ~first, step);
+    if (first == 32'd0) begin
+      bench_region(region, 32'hffffffff, 32'h00000001, 0, 1'b0);
+      bench_empty_records(region, 0);
+    end
+    else begin
+      bench_case_region(region, 0);
+    end
+    reg_write_word(ADDR_REGION, 32'h00000101);
+    reg_write_word(ADDR_FLOOR, first);
+    reg_write_word(ADDR_MASK_MIN, 32'h00000001);
+    settle_config();
+    reg_expect(ADDR_STATUS, ST_CONFIG_DONE, {what, ": STATUS before the reset"});
+
+    addresses = '{ADDR_FLOOR, ADDR_FLOOR};
+    values = '{first, ~first};
+    core_reset_writes(region, step / 5.0, 150 + 25 * step, 5 + 20 * step, addresses, values, what);
+    reg_expect(ADDR_FLOOR, ~first, {what, ": FLOOR after the release"});
+    wait_region_done(region, 20000);
+  endtask
+
   // core reset alone in each phase of the ports
 
   task automatic test_reset_core();
     job_t job;
-    watchdog_cycles = 150000;
+    watchdog_cycles = 200000;
     power_on(1'b1);
 
     // template being transformed, tile waiting at the map port
@@ -1600,6 +1700,18 @@ module fncc_tb;
     reg_expect(ADDR_STATUS, ST_CONFIG_DONE, "STATUS after the last region");
     reg_expect(ADDR_REGION, plan(8, 0), "REGION after core resets");
     reg_expect(ADDR_FLOOR, plan(8, 1), "FLOOR after core resets");
+
+    // the last configuration written in a core reset is the one used
+    if (mask_count(0) != 256)
+      fail("template 0 of the case has no full mask");
+    bench_sparse_template(BENCH_TEMPLATE, 50, 5);
+    if (mask_count(BENCH_TEMPLATE) != 50)
+      fail("bench template has no 50-pixel mask");
+    bench_flat_image();
+    for (int step = 0; step < 5; step++)
+      config_in_core_reset(BENCH_REGION + step, step);
+    for (int step = 0; step < 5; step++)
+      floor_twice_in_core_reset(BENCH_REGION + 5 + step, step);
   endtask
 
   // template waits out the reset, refused by reset mask_min
