@@ -282,6 +282,7 @@ module fncc_tb;
   int tpl_job_beats = 0;
   longint tpl_beats_total = 0;
   bit tpl_closed = 1'b0;
+  bit tpl_unexpected = 1'b0;
 
   typedef struct {
     logic [63:0] data;
@@ -714,12 +715,15 @@ module fncc_tb;
     if (!map_valid || map_ready)
       map_idle_since = cycle;
 
-    // template port
-    if (tpl_ready && rst_core_n) begin
-      if (tpl_closed)
-        fail("tpl_ready high while a search region is active");
-      else if (expect_q.size() > 0)
-        fail("tpl_ready high while records are still due");
+    // template port, reported once per rise
+    if (tpl_ready && rst_core_n && (tpl_closed || expect_q.size() > 0)) begin
+      if (!tpl_unexpected)
+        fail(tpl_closed ? "tpl_ready high while a search region is active"
+                        : "tpl_ready high while records are still due");
+      tpl_unexpected = 1'b1;
+    end
+    else begin
+      tpl_unexpected = 1'b0;
     end
     tpl_xfer = tpl_valid && tpl_ready && rst_core_n;
     if (tpl_xfer) begin
