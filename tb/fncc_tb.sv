@@ -1534,7 +1534,8 @@ module fncc_tb;
                    what, length, phase + 0.6, delay, (template_first_at[region] - release_at) / ctrl_period_ns));
   endtask
 
-  // plan entry and records of a case region
+  // Plan entry and records of a case region. Region 0 of reset_core was made
+  // with FLOOR 0x100, and its records hold for FLOOR 0 too.
   function automatic void bench_case_region(int region, int source);
     for (int field = 0; field < 8; field++)
       plan_mem[8 * region + field] = plan_mem[8 * source + field];
