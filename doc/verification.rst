@@ -203,7 +203,7 @@ Test plan
 Every run checks every record and every port rule above. The table gives
 what each run adds and the design-review findings that it covers. Regions
 hold one to nine tiles except in ``region_size``, so that all eleven runs
-take about 600,000 core cycles, or a few seconds of Verilator, together.
+take about 680,000 core cycles, or a few seconds of Verilator, together.
 
 =============== ============================================================== ===============
 Run             Scenario                                                       Findings
@@ -230,7 +230,17 @@ reset_core      ``rst_core_n`` alone while a template is transformed with a    R
                 and with a template waiting for the configuration; a beat is
                 offered in the first cycle after every release, the region
                 number restarts at 0, and ``config_done`` is read back after
-                every release that no reset follows at once
+                every release that no reset follows at once; then, at five
+                phases of the two clocks and over REGION 2 x 1, FLOOR 0 and
+                MASK_MIN 100 in the core, REGION 1 x 1, FLOOR 0xFFFFFFFF and
+                MASK_MIN 1 written back to back 3 to 23 control cycles into
+                a core reset of 100 to 220 control cycles, with a template of
+                50 mask bits and one tile offered from the release, which
+                must be accepted and give an empty one-tile region; and at
+                five more, FLOOR written twice (0xFFFFFFFF and 0, in either
+                order) in a core reset of 150 to 250 control cycles, with a
+                full-mask template offered from the release, whose records
+                must follow the second value
 reset_ctrl      ``rst_ctrl_n`` alone during traffic with a configuration word  R7, S4
                 crossing, and with ``reg_req`` raised, with ``reg_ack`` high,
                 after ``reg_req`` has fallen and on an idle port, each
