@@ -327,7 +327,9 @@ from before the reset.
 Otherwise the core keeps running. The working copy of an active region is
 unchanged, and tiles, templates and records in flight continue.
 
-When no configuration word is written in the meantime,
+``STATUS.config_done`` reads 0 from the fifth ``clk_ctrl`` cycle after
+``rst_core_n`` falls until every word has been sent again after its
+release. When no configuration word is written in the meantime,
 ``STATUS.config_done`` reads 1 at most 50 control cycles after the release
 of either reset.
 
