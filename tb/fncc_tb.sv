@@ -1278,12 +1278,48 @@ module fncc_tb;
     expect_config_restored(what);
   endtask
 
+  // config_done read low in a core reset. The read is sampled at rising edge
+  // first_edge of clk_ctrl after origin or later.
+  task automatic expect_config_lost(realtime origin, int first_edge, string what);
+    logic [31:0] data;
+    while ($realtime < origin + (first_edge - 2.5) * ctrl_period_ns)
+      @(negedge clk_ctrl);
+    reg_read_word(ADDR_STATUS, data);
+    if (rst_core_n)
+      fail($sformatf("%s: STATUS read not done within the core reset", what));
+    else if ((data & ST_CONFIG_DONE) != 32'd0)
+      fail($sformatf("%s: STATUS reads %08h in a core reset, config_done still high", what, data));
+  endtask
+
   task automatic core_reset(real offset_ns, int length);
     @(posedge clk_core);
     #(offset_ns) rst_core_n = 1'b0;
     repeat (length) @(posedge clk_core);
     #(offset_ns / 2.0 + 0.4) rst_core_n = 1'b1;
     release_at = $realtime;
+  endtask
+
+  // Held length control cycles from a phase of clk_core and released
+  // release_ns after a falling edge of clk_ctrl. STATUS is read from rising
+  // edge early of the reset, shortly before the release and CORE_RESTORE
+  // cycles after it.
+  task automatic core_reset_alone(real fraction, int length, int early, real release_ns, string what);
+    realtime origin;
+    wait_core_phase(fraction);
+    origin = $realtime;
+    #(0.6) rst_core_n = 1'b0;
+    fork
+      begin
+        ctrl_cycles(length);
+        #(release_ns) rst_core_n = 1'b1;
+        release_at = $realtime;
+      end
+      begin
+        expect_config_lost(origin, early, {what, ": STATUS early in the reset"});
+        expect_config_lost(origin, length - 6, {what, ": STATUS before the release"});
+      end
+    join
+    expect_config_restored(what, CORE_RESTORE);
   endtask
 
   task automatic ctrl_reset(real offset_ns, int length);
@@ -1503,14 +1539,18 @@ module fncc_tb;
   // configuration written during a core reset
 
   // The core is held in reset for length control cycles from a given phase of
-  // clk_core, and the writes start delay cycles into it, back to back. The
-  // template and one tile are offered from the release.
+  // clk_core, and the writes start delay cycles into it, back to back. STATUS
+  // is read at the fifth control edge, or after the writes when they start
+  // too early for that, and again shortly before the release. The template
+  // and one tile are offered from the release.
   task automatic core_reset_writes(int region, real fraction, int length, int delay,
                                    logic [5:0] addresses [$], logic [31:0] values [$], string what);
     realtime written;
+    realtime origin;
     real phase;
     wait_core_phase(fraction);
-    phase = $realtime - core_edge_at;
+    origin = $realtime;
+    phase = origin - core_edge_at;
     #(0.6) rst_core_n = 1'b0;
     written = 0.0;
     fork
@@ -1522,9 +1562,15 @@ module fncc_tb;
         map_jobs.push_back(tile_job(region, 0));
       end
       begin
-        ctrl_cycles(delay);
+        if (delay >= 8)
+          expect_config_lost(origin, 5, {what, ": STATUS early in the reset"});
+        while ($realtime < origin + (delay - 0.5) * ctrl_period_ns)
+          @(negedge clk_ctrl);
         reg_write_chain(addresses, values, -1);
         written = $realtime;
+        if (delay < 8)
+          expect_config_lost(origin, 5, {what, ": STATUS after the writes"});
+        expect_config_lost(origin, length - 6, {what, ": STATUS before the release"});
       end
     join
     if (written > release_at - STATUS_LAG * ctrl_period_ns)
@@ -1705,6 +1751,11 @@ module fncc_tb;
     reg_expect(ADDR_STATUS, ST_CONFIG_DONE, "STATUS after the last region");
     reg_expect(ADDR_REGION, plan(8, 0), "REGION after core resets");
     reg_expect(ADDR_FLOOR, plan(8, 1), "FLOOR after core resets");
+
+    // idle core resets at six phases of the two clocks
+    for (int step = 0; step < 6; step++)
+      core_reset_alone(step / 6.0, 30 + 11 * step, 5 + 3 * step, 0.7 + 3.3 * step,
+                       $sformatf("core reset %0d of the idle block", step));
 
     // the last configuration written in a core reset is the one used
     if (mask_count(0) != 256)
@@ -2292,9 +2343,12 @@ module fncc_tb;
     reg_write_word(ADDR_ERROR, ERR_MAP_FRAME);
     reg_expect(ADDR_ERROR, 32'd0, "ERROR after clearing map_frame");
 
-    // core reset alone, then a region that starts from region number 0
+    // core resets alone, then a region that starts from region number 0
     core_reset(1.9, 4);
     expect_config_restored("core reset alone", CORE_RESTORE);
+    for (int step = 0; step < 4; step++)
+      core_reset_alone((step + 0.5) / 4.0, 40 + 13 * step, 6 + 4 * step, 2.1 + 4.7 * step,
+                       $sformatf("long core reset %0d", step));
     write_config(1);
     settle_config();
     tpl_jobs.push_back(template_job(1));
