@@ -12,7 +12,7 @@ module fncc_tb;
   localparam int INTERVAL_LIMIT = 4400;
   localparam int STATUS_LAG = 20;
   localparam int CONFIG_RESTORE = 50;
-  localparam int CORE_RESTORE = 23;
+  localparam int CORE_RESTORE = 17;
   localparam int CONFIG_LAG_OFFER = 22;
 
   // bench-made plan entries, template and image
