@@ -1322,6 +1322,16 @@ module fncc_tb;
     expect_config_restored(what, CORE_RESTORE);
   endtask
 
+  // The core leaves a reset shorter than a clk_core cycle at about the time
+  // the control side notices it, so its status words and the resent words
+  // cross in other orders than after a long reset.
+  task automatic core_reset_pulse(real delay_ns, real width_ns, string what);
+    #(delay_ns) rst_core_n = 1'b0;
+    #(width_ns) rst_core_n = 1'b1;
+    release_at = $realtime;
+    expect_config_restored(what, CORE_RESTORE);
+  endtask
+
   task automatic ctrl_reset(real offset_ns, int length);
     @(posedge clk_ctrl);
     #(offset_ns) rst_ctrl_n = 1'b0;
@@ -1756,6 +1766,10 @@ module fncc_tb;
     for (int step = 0; step < 6; step++)
       core_reset_alone(step / 6.0, 30 + 11 * step, 5 + 3 * step, 0.7 + 3.3 * step,
                        $sformatf("core reset %0d of the idle block", step));
+
+    // idle core resets shorter than a clk_core cycle
+    for (int step = 0; step < 24; step++)
+      core_reset_pulse(7.3 * step, 0.4 + 0.31 * step, $sformatf("short core reset %0d", step));
 
     // the last configuration written in a core reset is the one used
     if (mask_count(0) != 256)
@@ -2349,6 +2363,8 @@ module fncc_tb;
     for (int step = 0; step < 4; step++)
       core_reset_alone((step + 0.5) / 4.0, 40 + 13 * step, 6 + 4 * step, 2.1 + 4.7 * step,
                        $sformatf("long core reset %0d", step));
+    for (int step = 0; step < 24; step++)
+      core_reset_pulse(5.1 + 7.9 * step, 7.6 - 0.3 * step, $sformatf("short core reset %0d", step));
     write_config(1);
     settle_config();
     tpl_jobs.push_back(template_job(1));
