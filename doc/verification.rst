@@ -64,10 +64,14 @@ control reset                   ``reg_ack`` is low while ``rst_ctrl_n`` is low a
                                 low, unless a template is between its first and last beat,
                                 from the fifth rising edge of ``clk_core`` after
                                 ``rst_ctrl_n`` falls until its release
+configuration loss              STATUS reads ``config_done`` 0 from the fifth rising edge of
+                                ``clk_ctrl`` after ``rst_core_n`` falls until six control
+                                cycles before its release, in every core reset of 30 control
+                                cycles or more
 configuration restore           STATUS reads ``config_done`` 50 control cycles after
                                 power-on and after each reset in ``reset_core``,
                                 ``reset_ctrl`` and ``crossing`` that no configuration write
-                                or further reset follows, and 23 control cycles after each
+                                or further reset follows, and 17 control cycles after each
                                 such release of ``rst_core_n`` alone
 register handshake              ``reg_ack`` rises only while ``reg_req`` is high, falls only
                                 after ``reg_req`` has fallen, and ``reg_rdata`` holds while
@@ -83,20 +87,33 @@ After a control reset the bench reads STATUS back to back. A read that
 shows ``config_done`` 0 proves that the words had not all reached the core
 20 control cycles before it, because no word is written during these
 resets, so tpl_ready must have stayed low for a template's first beat until
-then. The 23 control cycles after a core reset are the block's own figure,
+then. The 17 control cycles after a core reset are the block's own figure,
 below the Interface chapter's 50.
 ``tests/unit/control_regs/crossing_times.py`` simulates ``control_regs``
 with the block's reset synchronizers at 600 random clock phases and reset
-times, and found ``config_done`` at most 14.0 control cycles after a core
-reset and 15.0 after a control reset. In the same trials, 200 random writes
-each reached the core copy at most 10.7 control cycles after their
-acknowledge, and in 12 core resets per trial, some shorter than a
-``clk_core`` cycle, the core copy held every value written before the
-release, including those written during the reset, when ``cfg_done`` rose
-(run crossing_times). The control side sends the words again only on a status
-word that is certain to be new, and the check fails a sender that acts on
-an older one, which sends them twice and reads 1 five control cycles later
-or more.
+times, and found ``config_done`` at most 13.99 control cycles after a core
+reset and 14.99 after a control reset (run crossing_times). In the same
+trials, 200 random writes each reached the core copy at most 10.7 control
+cycles after their acknowledge, and in 12 core resets per trial, some
+shorter than a ``clk_core`` cycle, the core copy held every value written
+before the release, including those written during the reset, when
+``cfg_done`` rose. After 2,000 core resets shorter than a ``clk_core``
+cycle, ``config_done`` read 1 at most 14.96 cycles after the release (run
+crossing_times). The bench's read at 17 cycles is sampled 18.5 to 19.5
+cycles after the release.
+
+The control side sends the words again only on a status word that is
+certain to be new. A sender that misses the core reset learns of it only
+from the status words (mutant 110 of the default draw). It reads
+``config_done`` 1 during the reset, and in the 600 trials it read 1 later
+than 17 cycles after the release in 248. Mutant 7 lets the sender act on
+the last status word received by the end of a round, which may be older
+than the round, instead of waiting for two new ones. It then sends the
+words twice and reads 1 21.0 to 24.9 cycles after the release, but only
+after about one in seven core resets shorter than a ``clk_core`` cycle (84
+of 607 in 200 trials of the reset test) and after no longer one.
+``reset_core`` and ``crossing`` therefore each end their lone core resets
+with 24 such pulses, whose delays spread them over the status handshake.
 
 Register reads are compared with the value that the Interface chapter
 gives. A read of STATUS, ERROR or TILES is made 20 control cycles after the
@@ -233,17 +250,19 @@ reset_core      ``rst_core_n`` alone while a template is transformed with a    R
                 and with a template waiting for the configuration; a beat is
                 offered in the first cycle after every release, the region
                 number restarts at 0, and ``config_done`` is read back after
-                every release that no reset follows at once; then, at five
-                phases of the two clocks and over REGION 2 x 1, FLOOR 0 and
-                MASK_MIN 100 in the core, REGION 1 x 1, FLOOR 0xFFFFFFFF and
-                MASK_MIN 1 written back to back 3 to 23 control cycles into
-                a core reset of 100 to 220 control cycles, with a template of
-                50 mask bits and one tile offered from the release, which
-                must be accepted and give an empty one-tile region; and at
-                five more, FLOOR written twice (0xFFFFFFFF and 0, in either
-                order) in a core reset of 150 to 250 control cycles, with a
-                full-mask template offered from the release, whose records
-                must follow the second value
+                every release that no reset follows at once; then six resets
+                of the idle block, 30 to 85 control cycles long, at six phases
+                of the two clocks, and 24 of 0.4 to 7.6 ns, each followed by
+                the 17-cycle read; then, at five phases of the two clocks and
+                over REGION 2 x 1, FLOOR 0 and MASK_MIN 100 in the core,
+                REGION 1 x 1, FLOOR 0xFFFFFFFF and MASK_MIN 1 written back to
+                back 3 to 23 control cycles into a core reset of 100 to 220
+                control cycles, with a template of 50 mask bits and one tile
+                offered from the release, which must be accepted and give an
+                empty one-tile region; and at five more, FLOOR written twice
+                (0xFFFFFFFF and 0, in either order) in a core reset of 150 to
+                250 control cycles, with a full-mask template offered from the
+                release, whose records must follow the second value
 reset_ctrl      ``rst_ctrl_n`` alone during traffic with a configuration word  R7, S4
                 crossing, and with ``reg_req`` raised, with ``reg_ack`` high,
                 after ``reg_req`` has fallen and on an idle port, each
@@ -283,10 +302,12 @@ region_size     a 17 x 1 and a 1 x 17 region, so that every bit of ``tile_x``, R
                 used, the second with ``res_ready`` toggled pseudo-randomly
 crossing        a 3 x 1 region with a pause of 3,000 cycles and a missing      R7, S4
                 ``map_last`` before tile 1, then memory test mode with nothing
-                in flight, while the poller above checks every read of
-                STATUS, ERROR and TILES against the lag; then a core reset
-                alone, ``config_done`` read back 23 control cycles after its
-                release, and a 1 x 1 region numbered 0; then, at five phases
+                in flight, while the poller above checks every read of STATUS,
+                ERROR and TILES against the lag; then a core reset alone, four
+                more of 40 to 79 control cycles at four phases of the two
+                clocks and 24 of 0.4 to 7.6 ns, ``config_done`` read back 17
+                control cycles after each release, and a 1 x 1 region
+                numbered 0; then, at five phases
                 of the two clocks, the writes MASK_MIN, REGION, FLOOR
                 0xFFFFFFFF, MASK_MIN, REGION, REGION and the writes REGION,
                 MASK_MIN, REGION, MASK_MIN, FLOOR, REGION, MASK_MIN, REGION,

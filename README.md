@@ -135,9 +135,10 @@ all (Word-length analysis in the Arithmetic chapter). The cell count is
 30% above the planned 32,000, because the word-length analysis needs 16-bit
 words and the multipliers map larger than the plan assumed. Surviving
 mutants are listed in the Mutants section of the Verification chapter.
-The bench's 23-cycle bound on ``config_done`` after a core reset is a
-measured figure of the block (20.7 cycles at most in run crossing_times),
-not a derived one.
+The bench's 17-cycle bound on ``config_done`` after a core reset is a
+measured figure of the block (13.99 cycles at most, and 14.96 after a reset
+shorter than a ``clk_core`` cycle, in run crossing_times), not a derived
+one.
 
 ## Building and testing
 
