@@ -80,3 +80,54 @@ cycles after the release``.
 Both figures are measured, not derived. The restore figure leaves 2.3
 cycles to the check, and core resets close together, as in the last case of
 ``reset_core``, are held to 50.
+
+On the RTL of commit 0349b46 the script gives the same figures, with the
+core reset figure between 12.00 and 13.99 control cycles over the 600
+trials. The default draw on that RTL leaves mutants 7 and 110 of the control
+registers. Three copies of ``control_regs`` written by hand (``--rtl``, 600
+trials each):
+
+.. code-block:: text
+
+   status_age set to 2 in the round branch (the earlier hand-made mutant 7):
+   crossing_times: 600 trials; config_done at most 14.99 control cycles after a control reset and 22.91 after a
+       core reset; words in the core copy at most 10.67 cycles after their acknowledge or the core's release,
+       0 later than 20 or stale when cfg_done rose; cfg_done at most 9.36 cycles after a core release with writes
+   crossing_times: PASS
+
+   bit 1 of the status_age hold value stuck at 1 (mutant 7 as drawn, on Yosys's $mux of line 304):
+   crossing_times: 600 trials; config_done at most 14.99 control cycles after a control reset and 13.99 after a
+       core reset; words in the core copy at most 10.67 cycles after their acknowledge or the core's release,
+       0 later than 20 or stale when cfg_done rose; cfg_done at most 9.36 cycles after a core release with writes
+   crossing_times: PASS
+
+   core_running tied to 1 (mutant 110, u_core_running_sync.second stuck at 1):
+   crossing_times: 600 trials; config_done at most 14.99 control cycles after a control reset and 20.71 after a
+       core reset; words in the core copy at most 18.33 cycles after their acknowledge or the core's release,
+       320 later than 20 or stale when cfg_done rose; cfg_done at most 26.52 cycles after a core release with writes
+   crossing_times: FAIL
+
+Run again trial by trial, the restore test reads ``config_done`` 1 later
+than 17 control cycles after the core reset in 136 of the 600 trials with
+the first copy, in none with the drawn mutant 7 and in 248 with mutant 110.
+The drawn mutant lets ``status_age`` reach 2 one cycle after a round
+instead of after two status words. With a monitor on ``resend`` in a copy
+of the testbench, it resent the words after 84 of the 607 core resets
+shorter than a ``clk_core`` cycle in the reset test of 200 trials, and after
+none of the 1,993 longer ones. A second copy applies 40 pulses of 0.2 to
+8.2 ns at random times in each of 50 trials:
+
+========================= ============= ============= ==================
+RTL                       Pulses        Later than 17 ``config_done`` 1
+========================= ============= ============= ==================
+0349b46                   2,000         0             12.00 to 14.96
+drawn mutant 7            2,000         218           12.00 to 24.89
+========================= ============= ============= ==================
+
+The late pulses of the drawn mutant read 1 from 21.0 cycles on. The
+script's restore limit is still 23 cycles, so it passes both copies of
+mutant 7. The bench now reads STATUS 17 control cycles after each release
+of ``rst_core_n`` alone, including 24 pulses of 0.4 to 7.6 ns in each of
+``reset_core`` and ``crossing``, and during its core resets of 30 control
+cycles or more, where mutant 110 reads ``config_done`` 1. Copies of the RTL
+with each of the three mutants fail ``reset_core`` and ``crossing``.
