@@ -12,7 +12,7 @@ import runner  # noqa: E402
 # control cycles: a written word in the core copy after its acknowledge, and
 # STATUS.config_done 1 after a release with no word written
 LAG_LIMIT = 20.0
-RESTORE_LIMIT = 23.0
+RESTORE_LIMIT = 17.0
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--trials", type=int, default=600)
