@@ -82,6 +82,12 @@ control_repair, close           close     +0.079   0.0      +0.096   0        no
 control_repair, base            signoff   +0.289   0.0      +0.107   0        0        1,019,178
 control_repair, flight          signoff   +0.271   0.0      +0.097   0        0        1,023,561
 control_repair, revision 2      signoff   +0.281   0.0      +0.097   0        0        1,023,561
+core_reset_config, cts          cts       +0.020   0.0      +0.058   not run  not run  not read
+core_reset_config, route        route     -1.217   -7.591   +0.003   0        not read not read
+core_reset_config, close        close     +0.087   0.0      +0.072   0        not read not read
+core_reset_config, base         signoff   +0.337   0.0      +0.089   0        0        1,017,820
+core_reset_config, flight       signoff   +0.317   0.0      +0.105   0        0        1,023,485
+core_reset_config, revision 2   signoff   +0.317   0.0      +0.105   0        0        1,023,485
 =============================== ========= ======== ======== ======== ======== ======== ===========
 
 The placement_buffer_chains runs used the first complete RTL (65,212
@@ -163,3 +169,7 @@ again from synthesis after the repair of the control-domain reset, the
 configuration crossing and the timing of ``bist_en``; its cts, route and
 close rows are the stages' fresh-session readings in functional mode, and
 its sign-off rows sign-off's figures with ``--record``.
+
+core_reset_config lays all three configurations out again from synthesis
+after the repair of a configuration written during a core reset, with the
+same kinds of rows as control_repair.
