@@ -105,6 +105,7 @@ module tb_crossing_times;
     localparam integer WRITES = 200;
 
     reg  [31:0] value [0:2];
+    reg  [31:0] written [0:2];
     realtime    acked [0:2];
     reg         open [0:2];
     reg         in_reset = 1'b0;
@@ -167,53 +168,6 @@ module tb_crossing_times;
         end
     endtask
 
-    task automatic lag;
-        begin
-            repeat (3) @(posedge clk_ctrl);
-            repeat (WRITES) begin
-                pick = $unsigned($random(seed)) % 3;
-                @(negedge clk_ctrl);
-                reg_write = 1'b1;
-                reg_addr = pick + 1;
-                case (pick)
-                    0: begin
-                        width = 1 + $unsigned($random(seed)) % 32;
-                        height = 1 + $unsigned($random(seed)) % 32;
-                        reg_wdata = {18'd0, height, 2'd0, width};
-                    end
-                    1: reg_wdata = $random(seed);
-                    default: reg_wdata = $unsigned($random(seed)) % 512;
-                endcase
-                reg_req = 1'b1;
-                @(posedge clk_ctrl);
-                while (!reg_ack)
-                    @(posedge clk_ctrl);
-                value[pick] = reg_wdata;
-                acked[pick] = $realtime;
-                open[pick] = 1'b1;
-                @(negedge clk_ctrl);
-                reg_req = 1'b0;
-                while (reg_ack)
-                    @(negedge clk_ctrl);
-                repeat ($unsigned($random(seed)) % 4)
-                    @(negedge clk_ctrl);
-            end
-            #(LIMIT * 20.0 + 50);
-            $display("LAG %0.2f", worst);
-        end
-    endtask
-
-    // Writes around and during core resets of any width. When cfg_done
-    // rises after a release, the core copy must hold every value acknowledged
-    // before it, and a word written during the reset must arrive within 20
-    // control cycles of the release.
-    localparam integer RESETS = 12;
-
-    reg  [31:0] written [0:2];
-    real        worst_release = 0.0;
-    integer     writes;
-    integer     word;
-
     task automatic write_word(input integer word);
         begin
             @(negedge clk_ctrl);
@@ -242,6 +196,30 @@ module tb_crossing_times;
                 @(negedge clk_ctrl);
         end
     endtask
+
+    task automatic lag;
+        begin
+            repeat (3) @(posedge clk_ctrl);
+            repeat (WRITES) begin
+                pick = $unsigned($random(seed)) % 3;
+                write_word(pick);
+                repeat ($unsigned($random(seed)) % 4)
+                    @(negedge clk_ctrl);
+            end
+            #(LIMIT * 20.0 + 50);
+            $display("LAG %0.2f", worst);
+        end
+    endtask
+
+    // Writes around and during core resets of any width. When cfg_done
+    // rises after a release, the core copy must hold every value acknowledged
+    // before it, and a word written during the reset must arrive within 20
+    // control cycles of the release.
+    localparam integer RESETS = 12;
+
+    real        worst_release = 0.0;
+    integer     writes;
+    integer     word;
 
     task automatic core_resets;
         begin

@@ -9,7 +9,7 @@ sub-pixel fit and the four best matches of every search region. It is one
 flat block in IHP SG13G2 at 120 MHz, in an L-shaped outline whose northeast
 quarter is left to the camera pre-processor.
 
-![routed fncc](runs/control_repair.png)
+![routed fncc](runs/core_reset_config.png)
 
 The specification is in [doc/](doc/): the plan with its floorplan, clocks
 and schedule (specification.rst), the ports, registers and records
@@ -21,69 +21,72 @@ integration needs (integration.rst).
 ## Status
 
 The databases of this README were laid out again from synthesis after a
-repair of the RTL and constraints (run control_repair). The core side of
-the configuration crossing now sees a control-domain reset through its own
-synchronizers, so tpl_ready stays low from four core cycles after
-``rst_ctrl_n`` falls until the words sent after the release are taken.
-REGION, FLOOR and MASK_MIN cross together in one handshake, so a written
-value reaches the core within 11 control cycles for any sequence of writes
-(20 allowed, run crossing_times). Memory test mode no longer holds
-``bist_en`` by case analysis, so its rise and fall are timed with its
-budget in sign-off and in the hand-off SDC files, and the flow's timing
-reports fail on any port that no mode of its budget times. The spare cells,
-the clock tree and the flight and revision 2 steps are those of release
-1.2, and revision 2's RTL and bench patches in eco/ are rebased on the
-repaired sources.
+repair of the configuration crossing (run core_reset_config). The control
+side now sees a core reset through its own synchronizers, withdraws a
+request in flight and sends every word again after the release, and the
+core takes a request only after it has seen the line low since its reset.
+A configuration written while the core is held in reset is therefore the
+one that the first template uses, and ``STATUS.config_done`` reads 0 during
+a core reset. Earlier repairs stand: the core sees a control reset through
+its own synchronizers, REGION, FLOOR and MASK_MIN cross together in one
+handshake (a written value reaches the core within 11 control cycles, 20
+allowed, run crossing_times), and ``bist_en`` is timed in memory test mode.
+The spare cells, the clock tree and the flight and revision 2 steps are
+those of release 1.2, and revision 2's RTL and bench patches in eco/ are
+rebased on the repaired sources. No ECO script or patch became unneeded.
 
-- Base, flight and flight revision 2 (run control_repair): on a clean clone
-  with an empty build folder, the stages up to the flight ECO at commit
-  b48ad33 and then `make -k -j3 signoff SIGNOFF_FLAGS=--record` at commit
-  fb74a10 ended with status 0. All three sign-offs gave SIGNOFF PASS and
-  every own check passed on each database (scan shift, four-state reset,
-  hold share, clock tree, spares, grid comparison). The commits between
-  the two change no input of a stage that had run.
-- ``bist_en`` in memory test mode on the base: setup +0.544 ns at the slow
-  corner, hold +0.228 ns at the fast corner, with sign-off's parasitics.
+- Base, flight and flight revision 2 (run core_reset_config): on a clean
+  clone with an empty build folder, `make flight` and `make flight-b` at
+  commit 63599d7 and then `make -k -j3 signoff SIGNOFF_FLAGS=--record` at
+  commit 0e1b204 ended with status 0. All three sign-offs gave SIGNOFF PASS
+  and every own check passed on each database (scan shift, four-state
+  reset, hold share, clock tree, spares, grid comparison). The commits
+  between the two change the bench, unit benches, documents and revision
+  2's patches; revision 2's copy, synthesis and ECO, which take the bench
+  among their inputs, ran again in the second call.
+- ``bist_en`` in memory test mode on the base: setup +0.913 ns at the slow
+  corner, hold +0.216 ns at the fast corner, with sign-off's parasitics.
 - Hand-off views of the three databases pass their check at every corner
-  (run handoff, section Control repair).
+  (run handoff, section Core reset configuration).
 - Not yet done for these databases: a release run, in one make call at one
   commit from a clean checkout. Release 1.2 (commit 614fc80, run
-  release_1_2) is the last release run; its databases precede the repair.
+  release_1_2) is the last release run; its databases precede the last two
+  repairs.
 
-Figures in the table come from run control_repair, at commit fb74a10.
+Figures in the table come from run core_reset_config, at commit 0e1b204.
 Release 1.2 is commit 614fc80, release 1.1 commit 76c59ec (figures in
 runs release_1_1, sixth_signoff and third_flight) and release 1.0 commit
 2f66f89.
 
 | Target | Specification | Base | Flight | Flight revision 2 | Source |
 |---|---|---|---|---|---|
-| Power on the workload, typical corner | at most 70.5 mW (release 1.1: 63.96 mW, commit 76c59ec) | 63.43 mW | 63.48 mW | 63.50 mW | run control_repair |
-| Core clock at the slow corner | 120 MHz, setup slack >= 0 | +0.289 ns | +0.271 ns | +0.281 ns | same run |
-| Hold in every mode and corner | >= 0 with 40 ps (base) or 60 ps (flight) uncertainty | +0.107 ns | +0.097 ns | +0.097 ns | same run |
+| Power on the workload, typical corner | at most 70.5 mW (release 1.1: 63.96 mW, commit 76c59ec) | 63.22 mW | 63.29 mW | 63.31 mW | run core_reset_config |
+| Core clock at the slow corner | 120 MHz, setup slack >= 0 | +0.337 ns | +0.317 ns | +0.317 ns | same run |
+| Hold in every mode and corner | >= 0 with 40 ps (base) or 60 ps (flight) uncertainty | +0.089 ns | +0.105 ns | +0.105 ns | same run |
 | Recovery and removal | >= 0 | met | met | met | same run |
 | Port budgets, bist_en included | as the locked limits | met | met | met | sign-off slack and constrained checks |
 | Tile interval | <= 4,400 cycles | 3,267 cycles | the same netlist logic | 3,267 cycles | bench workload, same run |
 | Peak latency | <= 6,000 cycles | 2,892 cycles | the same | 2,892 cycles | bench workload |
 | Template switch | counted in the search time | 6,089 cycles | the same | 6,089 cycles | bench workload |
 | 512x512 search | < 38 ms | 27.9 ms | the same | 27.9 ms | from the three figures above |
-| Cells | about 32,000 (limit 64,000) | 41,576 at FFT_WIDTH 16 (41,570 without buffers and ties) | the same | 41,621 in the patched RTL's synthesis (41,615) | sign-off size check |
+| Cells | about 32,000 (limit 64,000) | 41,684 at FFT_WIDTH 16 (41,678 without buffers and ties) | the same | 41,650 in the patched RTL's synthesis (41,644) | sign-off size check |
 | Die area | goal at most 4.62 mm² | 4.57 mm² (3024 x 1512 um) | the same outline (frozen) | the same (frozen) | sign-off goals |
 | Utilization of the L | 52% within one point | 51.8% after detailed placement in run eighth_route; the floorplan check of CI holds it to one point | - | - | `scripts/check_floorplan.tcl` |
-| Spare cells | a cluster within about 150 um of every point | 84 clusters, 1,344 cells, every row point within 142.9 um | all unchanged | 39 taken, none moved | `flow/spares.tcl`, `scripts/spares.tcl` |
+| Spare cells | a cluster within about 150 um of every point | 84 clusters, 1,344 cells, every row point within 142.9 um | all unchanged | 33 taken, none moved | `flow/spares.tcl`, `scripts/spares.tcl` |
 | Max transition and capacitance | 1.5 ns (base), 1.0 ns (flight), and each pin's Liberty limits | met | met | met | sign-off electrical check |
-| Clock pin slew | 150 ps at the typical corner | 107.7 ps | 107.6 ps | 107.6 ps | sign-off clocks check |
-| Port register skew | 0.5 ns from the port registers' mean | 0.334 ns | 0.333 ns | 0.334 ns | sign-off clocks check |
-| Register clock skew | reported | 0.650 ns at the slow corner | 0.649 ns | 0.650 ns | sign-off clocks check |
-| Cells changed by the ECO | flight: at most 3% moved; revision 2: none added, removed, moved or resized | - | 269 added, none moved | none | sign-off frozen check and goals |
-| Hold buffers | < 8% of cell area | 1.30% | 1.73% | as the flight, plus 2 delay spares | `scripts/hold_share.tcl`, run control_repair |
-| Static IR drop | 3% per rail | 0.082% worst rail | 0.082% | 0.083% | sign-off ir check |
+| Clock pin slew | 150 ps at the typical corner | 125.1 ps | 128.5 ps | 128.5 ps | sign-off clocks check |
+| Port register skew | 0.5 ns from the port registers' mean | 0.210 ns | 0.207 ns | 0.207 ns | sign-off clocks check |
+| Register clock skew | reported | 0.500 ns at the slow corner | 0.501 ns | 0.503 ns | sign-off clocks check |
+| Cells changed by the ECO | flight: at most 3% moved; revision 2: none added, removed, moved or resized | - | 346 added, none moved | none | sign-off frozen check and goals |
+| Hold buffers | < 8% of cell area | 1.26% | 1.80% | as the flight | `scripts/hold_share.tcl`, run core_reset_config |
+| Static IR drop | 3% per rail | 0.081% worst rail | 0.082% | 0.082% | sign-off ir check |
 | DRC and LVS | clean | clean (kit deck without its extra rules); LVS clean | the same | the same | sign-off drc and lvs checks |
-| Line and branch coverage | 90% | 95.8% and 95.9% | the same | 95.8% and 95.9% (patched copy) | sign-off coverage |
+| Line and branch coverage | 90% | 95.7% and 95.8% | the same | 95.7% and 95.8% (patched copy) | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | the same draw | 28 of 30, 19 of 20 (patched copy) | sign-off mutants, default draw |
 
 Closed: the specification, interface and arithmetic chapters, the reference
-model and word-length analysis, the RTL of every unit (that of the base and flight at commit b33aa9f,
-after the control repair), the testbench (eleven runs, all passing),
+model and word-length analysis, the RTL of every unit (that of the base and flight at commit 63599d7,
+after the core reset repair), the testbench (eleven runs, all passing),
 the constraints of the three modes and of the flight stepping, and the
 flow from synthesis to GDS through `make`, with clock gating by register
 bank, scan chains, spare cells placed before global placement, port
@@ -102,8 +105,8 @@ scripts (scan shift through every chain, four-state reset, hold share,
 clock tree, the spare check, and for the ECOs the grid comparison) run on
 every database. The hand-off views are built by `make handoff`,
 `handoff-flight` and `handoff-flight-b`; on the three databases of run
-control_repair they pass their check at the slow, typical and fast corners
-(run handoff, section Control repair). The review of the spare-cell plan
+core_reset_config they pass their check at the slow, typical and fast
+corners (run handoff, section Core reset configuration). The review of the spare-cell plan
 and revision 2 is in the design review (SP1 to SP9, RV1 to RV8).
 
 Open: no target and no sign-off item is pending, and signoff/pending is
@@ -122,7 +125,8 @@ which shifts every later tile of its region, is described in the interface
 chapter but not tested (the frame run moves map_last within 128 beats).
 No spare cluster holds an antenna diode, so a later change relies on its
 routing and spare buffers for antenna rules (review finding SP5); revision
-2 on the repaired flight database needed four spare buffers for that. The hand-off check's comparison of endpoints whose paths tie in
+2 needed four spare buffers for that in run control_repair and none in run
+core_reset_config. The hand-off check's comparison of endpoints whose paths tie in
 slack ran on the release base through the check's own procedures and on
 made-up inputs; in the full checks of the release no endpoint tied, so it
 has not yet run inside one (run handoff). The close
@@ -138,7 +142,12 @@ mutants are listed in the Mutants section of the Verification chapter.
 The bench's 17-cycle bound on ``config_done`` after a core reset is a
 measured figure of the block (13.99 cycles at most, and 14.96 after a reset
 shorter than a ``clk_core`` cycle, in run crossing_times), not a derived
-one.
+one. The control side's resend on a status word that shows
+``config_done`` low now acts only after a core reset shorter than a
+``clk_core`` cycle, which the core can leave before the control side has
+seen it. The bench catches the drawn mutant on that path (mutant 7) with 48
+such pulses, about one in seven of which reaches it, so the catch rests on
+their spread over the status handshake rather than on one certain case.
 
 ## Building and testing
 
