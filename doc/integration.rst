@@ -10,7 +10,7 @@ routed database was built by ``make`` from an empty build folder (run
 seventh_route), with the stages up to the route at commit 09569ae, the
 repair round at 3ea5c83 and the close stage and ``finish`` at 1d219c9. The
 whole sign-off run sixth_signoff on it gave SIGNOFF PASS. The databases
-of run control_repair, with spare cells and the repaired control
+of run core_reset_config, with spare cells and the repaired control
 registers, were built the same way, and the README gives their sign-off
 figures. Coordinates are in um from the block's southwest corner.
 
@@ -364,7 +364,8 @@ handoff-flight-b`` writes its views into ``build/handoff/flight_b/views``
 Revision 2 took 35 spares near the sequencer, the picker, the result port
 and the register port, all in the southwest quarter but one delay cell
 (run flight_rev2). On the flight database of run control_repair it took
-39, four of them buffers for antenna violations that its route left. The
+39, four of them buffers for antenna violations that its route left, and
+on that of run core_reset_config the 33 cells of its recipe alone. The
 table gives the free spares of run flight_rev2, 1,141 gates and flip-flops:
 
 ========== ======== ========== =====

@@ -349,3 +349,36 @@ stands in the functional files alone).
 Each line is matched by the same figure read from the views (``hand-off``)
 at every corner. No endpoint tied in these checks either, so the tie
 comparison has still not run inside a full check.
+
+Core reset configuration
+------------------------
+
+``make handoff handoff-flight`` and then ``make handoff-flight-b`` wrote
+and checked the views of the three databases of run core_reset_config in
+its build folder, at commit 0e1b204, after its sign-offs. The first call
+took 22 minutes and the second 10.
+
+.. code-block:: text
+
+   base
+   func slow: worst slack max 0.0868, worst slack min 0.2962 (constraints)
+   mbist slow: worst slack max 0.0868, worst slack min 0.2962 (constraints)
+   func fast: worst slack max 2.8652, worst slack min 0.0719 (constraints)
+   mbist fast: worst slack max 2.7120, worst slack min 0.0719 (constraints)
+   mean table value 1.7924 / 1.1245 / 0.7495 at slow / typ / fast
+   handoff_check: all checks passed
+
+   flight (build/flight)
+   func slow: worst slack max 0.0694, worst slack min 0.2847 (constraints)
+   func fast: worst slack max 2.8575, worst slack min 0.0908 (constraints)
+   mbist fast: worst slack max 2.7129, worst slack min 0.0908 (constraints)
+   handoff_check: all checks passed
+
+   flight revision 2 (build/flight_b)
+   func slow: worst slack max 0.0691, worst slack min 0.2847 (constraints)
+   func fast: worst slack max 2.8517, worst slack min 0.0922 (constraints)
+   mbist fast: worst slack max 2.7138, worst slack min 0.0922 (constraints)
+   handoff_check: all checks passed
+
+No endpoint tied in these checks either, so the tie comparison has still
+not run inside a full check.

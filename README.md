@@ -43,7 +43,8 @@ rebased on the repaired sources. No ECO script or patch became unneeded.
   reset, hold share, clock tree, spares, grid comparison). The commits
   between the two change the bench, unit benches, documents and revision
   2's patches; revision 2's copy, synthesis and ECO, which take the bench
-  among their inputs, ran again in the second call.
+  among their inputs, ran again in the second call. Later commits change
+  run records, a unit bench and the documents only.
 - ``bist_en`` in memory test mode on the base: setup +0.913 ns at the slow
   corner, hold +0.216 ns at the fast corner, with sign-off's parasitics.
 - Hand-off views of the three databases pass their check at every corner
@@ -156,8 +157,9 @@ command's lock, design, bench, coverage and mutant checks, the bench of
 the patched copy of flight revision 2, and the flow through synthesis,
 floorplan, power grid, scan replacement, spare cells, global and detailed
 placement, with the port timing check, the floorplan check and the early
-sign-off of the placed database. It took 17 minutes on 15 cores on a clean
-clone of commit dc99031 with an empty HOME.
+sign-off of the placed database. It took 9 minutes on 15 cores on a clean
+clone of commit 6a0fd43 with an empty HOME, while the hand-off views of
+run core_reset_config were being written.
 
 | Command | What it does |
 |---|---|
