@@ -149,6 +149,10 @@ one. The control side's resend on a status word that shows
 seen it. The bench catches the drawn mutant on that path (mutant 7) with 48
 such pulses, about one in seven of which reaches it, so the catch rests on
 their spread over the status handshake rather than on one certain case.
+The bench judges a configuration written during a core reset by the
+template's outcome (refusal, registers and records), not by the cycle at
+which tpl_ready rises. The worst clock pin slew rose from 107.7 ps to
+125.1 ps in run core_reset_config, within 150 ps, and was not traced.
 
 ## Building and testing
 
