@@ -1,9 +1,9 @@
 CORNERS := slow typ fast
 
 cts_digest := $(call digest,flow/cts.tcl flow/repair_setup.tcl flow/wire.tcl,$(detail_digest))
-route_digest := $(call digest,flow/route.tcl flow/droute.tcl flow/repair_setup.tcl flow/wire.tcl,$(cts_digest))
-eco_digest := $(call digest,flow/eco.tcl flow/repair_routed.tcl flow/eco_lib.tcl flow/droute.tcl flow/repair_setup.tcl flow/wire.tcl,$(route_digest))
-close_digest := $(call digest,flow/close.tcl flow/eco_lib.tcl flow/droute.tcl flow/repair_setup.tcl flow/wire.tcl,$(eco_digest))
+route_digest := $(call digest,flow/route.tcl flow/diodes.tcl flow/droute.tcl flow/repair_setup.tcl flow/wire.tcl,$(cts_digest))
+eco_digest := $(call digest,flow/eco.tcl flow/diodes.tcl flow/repair_routed.tcl flow/eco_lib.tcl flow/droute.tcl flow/repair_setup.tcl flow/wire.tcl,$(route_digest))
+close_digest := $(call digest,flow/close.tcl flow/diodes.tcl flow/eco_lib.tcl flow/droute.tcl flow/repair_setup.tcl flow/wire.tcl,$(eco_digest))
 finish_digest := $(call digest,flow/finish.tcl flow/eco_lib.tcl,$(close_digest))
 views_digest := $(call digest,flow/views.tcl,$(finish_digest))
 

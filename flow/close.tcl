@@ -14,6 +14,7 @@ set ::clock_tree_built 1
 source flow/repair_setup.tcl
 source flow/droute.tcl
 source flow/eco_lib.tcl
+source flow/diodes.tcl
 set_propagated_clock [all_clocks]
 read_spef -corner slow $out/eco_slow.spef
 read_spef -corner fast $out/eco_fast.spef
@@ -96,6 +97,8 @@ foreach mode {func mbist shift} {
 }
 read_sdc constraints/fncc_func.sdc
 report_slack "close repaired"
+
+macro_diodes close
 
 # only the new cells move
 set locked {}

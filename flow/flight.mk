@@ -7,7 +7,7 @@ FLIGHT_SDC := $(sort $(wildcard constraints/flight/*.sdc))
 # The base is linked by its finish digest when it is the flow's own folder.
 # Any other base, such as a copy kept for tests, is named by its path only.
 flight_base_stamp := $(if $(filter $(OUT),$(FLIGHT_BASE)),$(STAMPS)/finish.$(finish_digest))
-flight_digest := $(call digest,flow/flight.tcl flow/eco_lib.tcl flow/droute.tcl flow/repair_setup.tcl flow/wire.tcl flow/config.tcl \
+flight_digest := $(call digest,flow/flight.tcl flow/diodes.tcl flow/eco_lib.tcl flow/droute.tcl flow/repair_setup.tcl flow/wire.tcl flow/config.tcl \
 	$(FLIGHT_SDC) $(SDC),$(if $(flight_base_stamp),$(finish_digest),$(FLIGHT_BASE)))
 
 $(if $(wildcard $(FLIGHT_OUT)/final.gds),,$(shell rm -f $(FLIGHT_STAMPS)/flight.*))

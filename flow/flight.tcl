@@ -56,6 +56,7 @@ foreach net [$block getNets] {
 puts "flight: [llength $held] clock nets and cells held"
 
 source flow/eco_lib.tcl
+source flow/diodes.tcl
 
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 remove_fillers
@@ -122,6 +123,8 @@ unset_case_analysis [get_ports {scan_en test_mode bist_en}]
 set near [nets_near_limit $start_pins 0.1 [expr {$max_cap_margin / 100.0}]]
 puts "flight: [buffer_at_driver $near flight_slew] nets buffered at their driver"
 read_sdc constraints/flight/fncc_func.sdc
+
+macro_diodes flight
 
 # Legalize
 # Every cell that the repair left as it was is locked, so only new and

@@ -23,6 +23,7 @@ read_extracted
 report_slack "$stage before"
 
 source flow/eco_lib.tcl
+source flow/diodes.tcl
 
 remove_fillers
 set masters [dict create]
@@ -93,6 +94,9 @@ set near [nets_near_limit $before 0.1 [expr {$max_cap_margin / 100.0}]]
 puts "$stage: [buffer_at_driver $near $stage] nets buffered at their driver"
 read_sdc constraints/fncc_func.sdc
 report_slack "$stage repaired"
+
+# a repair that split an SRAM net leaves its diode on the far side
+macro_diodes $stage
 
 # Only new and resized cells move
 # Cells that kept their place and size are locked while the new ones are

@@ -41,6 +41,8 @@ foreach term [$block getBTerms] {
     [$inst findITerm A] connect [$term getNet]
 }
 puts "port diodes: $count"
+source flow/diodes.tcl
+macro_diodes sram
 detailed_placement
 global_connect
 
