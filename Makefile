@@ -131,9 +131,13 @@ SIGNOFF_JOBS ?= 6
 # --release for the release run, --record to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci ci-function ci-layout ci-rev2
+.PHONY: ci ci-function ci-layout ci-rev2 ci-antenna
 
-ci: ci-function ci-layout ci-rev2
+ci: ci-function ci-layout ci-rev2 ci-antenna
+
+# the GDS antenna check on three made-up layouts
+ci-antenna:
+	python3 tests/antenna/run.py
 
 ci-function:
 	signoff run signoff/fncc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
@@ -154,7 +158,8 @@ model:
 # flight revision 2; make -k -j3 signoff runs the three sign-offs side by side
 # and goes on past a failing one
 .PHONY: signoff base-signoff own-checks
-signoff: base-signoff own-checks flight-signoff flight-own-checks flight-b-signoff flight-b-own-checks
+signoff: base-signoff own-checks antenna-gds flight-signoff flight-own-checks flight-antenna-gds \
+	flight-b-signoff flight-b-own-checks flight-b-antenna-gds
 
 base-signoff: finish
 	signoff run signoff/fncc.toml -D out=$(OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -165,3 +170,15 @@ own-checks: finish
 	CHECK_DB=$(OUT)/final.odb $(OPENROAD) scripts/hold_share.tcl
 	OWNCHECK_OUT=build/owncheck/base CHECK_DB=$(OUT)/final.odb $(OPENROAD) scripts/clock_tree.tcl
 	SPARE_START=$(OUT)/spares.odb CHECK_DB=$(OUT)/final.odb $(OPENROAD) scripts/spares.tcl
+
+# antenna ratios on the GDS, with the SRAMs' own metal and gates, which the
+# abstracts leave out; each database takes over half an hour
+.PHONY: antenna-gds flight-antenna-gds flight-b-antenna-gds
+antenna-gds: finish
+	python3 scripts/antenna_gds.py $(OUT)/final.gds build/owncheck/base/antenna
+
+flight-antenna-gds: flight
+	python3 scripts/antenna_gds.py $(FLIGHT_OUT)/final.gds build/owncheck/flight/antenna
+
+flight-b-antenna-gds: flight-b
+	python3 scripts/antenna_gds.py $(FLIGHT_B_OUT)/final.gds build/owncheck/flight_b/antenna
