@@ -409,9 +409,10 @@ not written                                     after the register has been samp
 Own checks
 ----------
 
-Four scripts check what sign-off does not measure: the scan chains in shift
+Five scripts check what sign-off does not measure: the scan chains in shift
 mode, unknown values at the control outputs after reset, the area of the
-hold buffers and the latency and skew of the clock tree. Each runs from the
+hold buffers, the latency and skew of the clock tree and the antenna ratios
+of the GDS with the SRAMs' own metal and gates. Each runs from the
 project's root on the database or netlist that it is given, prints its
 figures and ends with the line ``NAME: PASS`` or ``NAME: FAIL``. It exits
 with status 1 on a failure and also when it cannot run. Netlists written
@@ -424,6 +425,7 @@ placed in ``build/owncheck/``.
    python3 scripts/reset_xcheck.py build/flow/synth.v
    CHECK_DB=build/flow/route.odb openroad -no_init -exit scripts/hold_share.tcl
    CHECK_DB=build/flow/route.odb openroad -no_init -exit scripts/clock_tree.tcl
+   python3 scripts/antenna_gds.py build/flow/final.gds build/owncheck/base/antenna
 
 ========================= ============================= =================================================
 Script                    Input                         Fails when
@@ -433,6 +435,8 @@ Script                    Input                         Fails when
 ``hold_share.tcl``        database after hold repair    hold buffers exceed 8% of the standard-cell area,
                                                         or no hold buffer can be found
 ``clock_tree.tcl``        database after the clock tree a latency cannot be computed
+``antenna_gds.py``        GDS of a routed database      a gate's metal breaks an antenna ratio, or the
+                                                        deck does not run to its report
 ========================= ============================= =================================================
 
 Netlist simulation
@@ -462,6 +466,28 @@ longest chain's length plus 100 cycles. A chain passes when the 100 bits at
 its ``scan_out`` that follow exactly its traced length in cycles equal the
 bits sent, inverted where the chain holds an odd number of inverters. A
 chain of length 0 fails.
+
+Antenna ratios on the GDS
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's antenna check reads the SRAMs from their abstracts, without
+the macros' own wires and gates, so it cannot judge a net that reaches an
+SRAM in full. The kit's
+KLayout antenna deck reads the whole GDS, but it clears a gate once a diode
+or driver joins its net on any layer. ``antenna_gds.py`` writes a copy of
+the kit's deck into its output folder in which a layer's ratio is cleared
+only where a diode or driver joins the gate's metal on that layer or below,
+as the wafer has it while the layer is etched, and runs it on the GDS with
+the top cell ``fncc``. Any item in the report fails, as do a kit deck whose
+text no longer takes the three edits, a KLayout error or time-out, and a
+report without the five ``Ant.b`` rules of Metal1 to Metal5. One database
+takes over half an hour.
+
+``tests/antenna/run.py`` (``make ci-antenna``, run in CI) draws three
+layouts with a 1 um2 gate whose contact meets a 250 um2 Metal1 strip. The
+check must fail the one without a diode and the one whose diode joins the
+strip only through Metal2, each on ``Ant.b_Metal1``, and pass the one whose
+diode sits under the strip.
 
 Reset from an unknown state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
