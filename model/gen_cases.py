@@ -376,10 +376,14 @@ def build_mbist():
     case.add_image("c", terrain_image(83, 1, 1))
     case.add_template("a", *cut_template(case.rng, case.images["a"], 9, 14, full_mask()))
     case.add_template("b", *cut_template(case.rng, case.images["b"], 24, 1, disc_mask()))
+    case.add_template("c", *cut_template(case.rng, case.images["c"], 5, 12, full_mask()))
     case.add(Region(2, 1, "a", "a", 0))
     case.add(Region(2, 1, "b", "b", 1))
     case.add(Region(2, 1, "a", "a", 2))
     case.add(Region(1, 1, "c", "b", 3))
+
+    # template offered across the last exit
+    case.add(Region(1, 1, "c", "c", 4))
     return case
 
 

@@ -309,6 +309,7 @@ module fncc_tb;
   bit tile_done [MAX_REGIONS][MAX_TILES];
   int tile_beats [MAX_REGIONS][MAX_TILES];
   int template_beats [MAX_REGIONS];
+  longint template_first [MAX_REGIONS];
   bit tile_recorded [MAX_REGIONS][MAX_TILES];
   bit region_done [MAX_REGIONS];
   int latency_max = 0;
@@ -361,6 +362,7 @@ module fncc_tb;
   bit poller_done = 1'b0;
   bit bist_was_on = 1'b0;
   int bist_low_edges = 0;
+  longint bist_low_cycle = 0;
 
   bit reg_ack_before = 1'b0;
   bit reg_req_before = 1'b0;
@@ -670,6 +672,14 @@ module fncc_tb;
         fail("tpl_ready high in memory test mode");
     end
 
+    // and until the tenth edge after bist_en is seen low
+    if (!bist_en && bist_was_on && bist_low_edges < 10) begin
+      if (map_ready)
+        fail($sformatf("map_ready high %0d edges after bist_en was seen low", bist_low_edges));
+      if (tpl_ready)
+        fail($sformatf("tpl_ready high %0d edges after bist_en was seen low", bist_low_edges));
+    end
+
     // map port
     if (map_ready && map_closed && rst_core_n)
       fail("map_ready high with no valid template loaded");
@@ -731,6 +741,7 @@ module fncc_tb;
       if (tpl_busy) begin
         if (tpl_job_beats == 0) begin
           template_first_at[tpl_job.region] = $realtime;
+          template_first[tpl_job.region] = cycle;
           map_closed = 1'b1;
           field_set(FIELD_REGION_ACTIVE, 1);
           field_set(FIELD_TPL_VALID, 0);
@@ -839,8 +850,10 @@ module fncc_tb;
       bist_high_edges = 0;
       bist_reads.delete();
       bist_expect_known = 64'd0;
-      if (bist_low_edges == 0 && bist_was_on)
+      if (bist_low_edges == 0 && bist_was_on) begin
         field_unknown(FIELD_BIST);
+        bist_low_cycle = cycle;
+      end
 
       // the macros are back in functional use eight cycles after the fall
       if (bist_low_edges == 10 && bist_was_on) begin
@@ -2230,7 +2243,19 @@ module fncc_tb;
     core_cycles(40);
     res_mode = 0;
     wait_region_done(3, 2000);
+
+    // Nothing else holds the template port at this exit, so the template
+    // offered across it must be taken at the tenth edge after the fall.
+    write_config(4);
+    settle_config();
+    tpl_jobs.push_back(template_job(4));
+    map_jobs.push_back(tile_job(4, 0));
     bist_exit();
+    wait_template_beats(4, 1, 100);
+    if (template_first[4] != bist_low_cycle + 10)
+      fail($sformatf("template offered across the exit taken %0d edges after bist_en was seen low, expected 10",
+                     template_first[4] - bist_low_cycle));
+    wait_region_done(4, 20000);
   endtask
 
   // regions as wide and as high as the tile fields need
@@ -2412,6 +2437,7 @@ module fncc_tb;
       region_done[region] = 1'b0;
       template_beats[region] = 0;
       template_first_at[region] = 0.0;
+      template_first[region] = 0;
       for (int tile = 0; tile < MAX_TILES; tile++) begin
         tile_beats[region][tile] = 0;
         tile_done[region][tile] = 1'b0;
