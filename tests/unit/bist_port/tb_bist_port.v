@@ -32,6 +32,7 @@ module tb_bist_port;
     integer     corrupt = 0;
     integer     cycle = 0;
     integer     change_cycle = -100;
+    integer     exit_step = 0;
     integer     index;
 
     always #4.1665 clk = ~clk;
@@ -160,7 +161,7 @@ module tb_bist_port;
     end
 
     task fail;
-        input [255:0] name;
+        input [511:0] name;
         input [63:0]  got;
         input [63:0]  want;
         begin
@@ -187,6 +188,36 @@ module tb_bist_port;
             bist_men <= 1'b0;
             bist_wen <= 1'b0;
             bist_ren <= 1'b0;
+        end
+    endtask
+
+    task exit_expect;
+        input [255:0] name;
+        input         got;
+        input         want;
+        begin
+            if (got !== want) begin
+                errors = errors + 1;
+                $display("FAIL %0s at exit edge %0d: got %b, expected %b", name, exit_step, got, want);
+            end
+        end
+    endtask
+
+    // edge 0 is the first that samples bist_en low
+    task exit_sequence;
+        begin
+            for (exit_step = 0; exit_step <= 10; exit_step = exit_step + 1) begin
+                @(posedge clk);
+                #1;
+                exit_expect("datapath_rst_n", datapath_rst_n, exit_step >= 7);
+                exit_expect("bist_hold", bist_hold, exit_step < 7);
+                exit_expect("bist_active", bist_active, exit_step < 7);
+                exit_expect("mbist_en", mbist_en, exit_step < 3);
+                exit_expect("mbist_men", mbist_men != 9'd0, 1'b0);
+                if (exit_step == 2 || exit_step == 3) begin
+                    exit_expect("transpose macro enables", u_transpose.pin_men_a != 2'd0 || u_transpose.pin_men_b != 2'd0, 1'b0);
+                end
+            end
         end
     endtask
 
@@ -254,14 +285,25 @@ module tb_bist_port;
         if (bist_dout !== 64'h0000_0000_3333_4444) fail("second of two reads", bist_dout, 64'h3333_4444);
 
         // exit, functional use eight cycles after the fall
+        // A read is held from the cycle of the fall, so it must be dropped.
         @(posedge clk);
-        bist_en <= 1'b0;
-        repeat (7) @(posedge clk);
-        #1;
-        if (datapath_rst_n !== 1'b0) fail("datapath still held seven cycles after", datapath_rst_n, 0);
-        @(posedge clk);
-        #1;
-        if (datapath_rst_n !== 1'b1) fail("datapath free eight cycles after", datapath_rst_n, 1);
+        bist_en  <= 1'b0;
+        bist_men <= 1'b1;
+        bist_ren <= 1'b1;
+        bist_sel <= 4'd1;
+        fork
+            exit_sequence;
+            begin
+                repeat (7) @(posedge clk);
+                #1;
+                if (datapath_rst_n !== 1'b0) fail("datapath still held seven cycles after", datapath_rst_n, 0);
+                @(posedge clk);
+                #1;
+                if (datapath_rst_n !== 1'b1) fail("datapath free eight cycles after", datapath_rst_n, 1);
+            end
+        join
+        bist_men <= 1'b0;
+        bist_ren <= 1'b0;
 
         if (errors == 0) begin
             $display("PASS bist_port");
