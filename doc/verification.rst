@@ -77,11 +77,28 @@ register handshake              ``reg_ack`` rises only while ``reg_req`` is high
                                 after ``reg_req`` has fallen, and ``reg_rdata`` holds while
                                 ``reg_ack`` is high
 memory test mode                ``map_ready`` and ``tpl_ready`` are low from the third cycle
-                                with ``bist_en`` high
+                                with ``bist_en`` high, and at the first rising edge that
+                                samples ``bist_en`` low and the nine edges after it
 memory read-back                ``bist_dout`` equals the bench's copy of the addressed word
                                 at the fourth rising edge after the read is sampled, and
                                 holds until the next read returns
 =============================== ============================================================
+
+The exit from memory test mode is counted from edge 0, the first rising
+edge that samples ``bist_en`` low. In ``mbist`` a template and a tile are
+offered before the third exit, when every region has ended and no record is
+due, and the template's first beat must be taken at exactly edge 10. The
+tile waits until the template spectra are stored. The unit bench of
+``bist_port`` (``tests/unit/bist_port/run.py``) checks every exit edge up
+to edge 10. A_BIST_EN falls at edge 3, and at edge 7 ``datapath_rst_n``
+rises while ``bist_hold`` and ``bist_active``, the source of
+``STATUS.bist``, fall. A read held on the test bus from the cycle in which
+``bist_en`` falls must be dropped, so no ``mbist_men`` bit is high at any
+exit edge, and the transpose buffer's macro enables are low at edges 2 and
+3. With the exit counter of ``bist_port`` loaded with 1 instead of 0 in the
+test state, which ends the exit one cycle early, ``mbist`` and ``crossing``
+fail with ``tpl_ready`` high at edge 9 and the unit bench fails at edges 2
+and 6.
 
 After a control reset the bench reads STATUS back to back. A read that
 shows ``config_done`` 0 proves that the words had not all reached the core
@@ -223,7 +240,7 @@ Test plan
 Every run checks every record and every port rule above. The table gives
 what each run adds and the design-review findings that it covers. Regions
 hold one to nine tiles except in ``region_size``, so that all eleven runs
-take about 680,000 core cycles, or a few seconds of Verilator, together.
+take about 690,000 core cycles, or a few seconds of Verilator, together.
 
 =============== ============================================================== ===============
 Run             Scenario                                                       Findings
@@ -292,7 +309,10 @@ mbist           entry in mid-tile, accesses from the eighth cycle, walking     R
                 address aliasing of ``u_en``, unused selects, exit, tiles
                 held back until a new template, a second entry with a tile
                 record waiting on ``res_ready`` and a third after the first
-                beat of a region record, both of which must still leave whole
+                beat of a region record, both of which must still leave whole,
+                then a template and a tile offered across the third exit, the
+                template taken at the tenth edge after ``bist_en`` is sampled
+                low
 images          a 7 x 1 region of all-zero, zero and constant, constant,       R2, R3, S3
                 constant and dark, half-shadowed, textured and flat bright
                 (mean 128, sigma 20) tiles against a template cut from the
