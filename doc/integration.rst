@@ -221,6 +221,27 @@ the centroid of that bank's pins (227 buffers, run seventh_route). Memory
 test runs at 120 MHz within the bus budgets above, with the protocol given
 in the Memory test section of the Interface chapter.
 
+Antenna diodes
+--------------
+
+The router's antenna check reads the SRAMs from their abstracts, which
+leave out the macros' own wires and gates, and a macro's own wire takes up
+to 41% of a pin's limit. Every SRAM input therefore gets an
+``sg13g2_antennanp`` beside its pin, and every gate that an SRAM output
+drives gets one beside it, because the output's driver joins the net only
+on the pin's layer (``flow/diodes.tcl``). The route stage places them
+before global routing, and the repair round, the close stage and the
+flight ECO place one again wherever a repair has split such a net from its
+diode. A diode on the same net within 80 um of the pin counts, since the
+legalizer moves some of them up to 58 um where the rows beside the pins are
+full. The block's input
+ports get a diode beside their pins for the same reason, because the
+chip's wires into the block are not in its own check.
+
+The GDS of each database is judged by the project's antenna check
+(Verification chapter, Own checks), which counts a diode or driver only
+from the metal that joins it.
+
 Power
 -----
 
