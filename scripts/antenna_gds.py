@@ -38,7 +38,7 @@ def strict_deck(path):
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: antenna_gds.py GDS OUT_DIR")
-    gds, out = sys.argv[1], sys.argv[2]
+    gds, out = os.path.abspath(sys.argv[1]), os.path.abspath(sys.argv[2])
     if not os.path.isfile(gds):
         sys.exit(f"antenna_gds: no GDS at {gds}")
     os.makedirs(out, exist_ok=True)
