@@ -98,6 +98,17 @@ foreach mode {func mbist shift} {
 read_sdc constraints/fncc_func.sdc
 report_slack "close repaired"
 
+# nets that the hold repair made
+# They carry no extraction, and a hold cell left driving an SRAM input read
+# 0.69 ns at sign-off against the pin's 0.60 ns. They are repaired on the
+# placement estimate, while every other net keeps the round's extraction.
+estimate_parasitics -placement
+read_spef -corner slow $out/eco_slow.spef
+read_spef -corner fast $out/eco_fast.spef
+unset_case_analysis [get_ports {scan_en test_mode bist_en}]
+set_max_transition $max_slew_ns [current_design]
+repair_design -cap_margin $max_cap_margin -slew_margin 10
+read_sdc constraints/fncc_func.sdc
 macro_diodes close
 
 # only the new cells move
