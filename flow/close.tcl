@@ -111,10 +111,12 @@ repair_design -cap_margin $max_cap_margin -slew_margin 10
 read_sdc constraints/fncc_func.sdc
 macro_diodes close
 
-# only the new cells move
+# only the new and resized cells move
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]]} {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
