@@ -10,9 +10,9 @@ routed database was built by ``make`` from an empty build folder (run
 seventh_route), with the stages up to the route at commit 09569ae, the
 repair round at 3ea5c83 and the close stage and ``finish`` at 1d219c9. The
 whole sign-off run sixth_signoff on it gave SIGNOFF PASS. The databases
-of run core_reset_config, with spare cells and the repaired control
-registers, were built the same way, and the README gives their sign-off
-figures. Coordinates are in um from the block's southwest corner.
+of run sram_diodes, with spare cells, the repaired control registers and
+diodes at the SRAM pins, were built the same way, and the README gives
+their sign-off figures. Coordinates are in um from the block's southwest corner.
 
 Outline and keep-outs
 ---------------------
@@ -240,7 +240,10 @@ chip's wires into the block are not in its own check.
 
 The GDS of each database is judged by the project's antenna check
 (Verification chapter, Own checks), which counts a diode or driver only
-from the metal that joins it.
+from the metal that joins it. In run sram_diodes it found no violation on
+any of the three databases. On the base route with its 2,001 SRAM diodes
+deleted and every wire left in place, it found 284 gate shapes inside the
+SRAMs over the limit from Metal4 up.
 
 Power
 -----

@@ -88,6 +88,12 @@ core_reset_config, close        close     +0.087   0.0      +0.072   0        no
 core_reset_config, base         signoff   +0.337   0.0      +0.089   0        0        1,017,820
 core_reset_config, flight       signoff   +0.317   0.0      +0.105   0        0        1,023,485
 core_reset_config, revision 2   signoff   +0.317   0.0      +0.105   0        0        1,023,485
+sram_diodes, cts                cts       +0.020   0.0      +0.058   not run  not run  not read
+sram_diodes, route              route     -1.200   -6.855   -0.221   0        not read not read
+sram_diodes, close              close     +0.037   0.0      +0.050   0        not read not read
+sram_diodes, base               signoff   +0.339   0.0      +0.067   0        0        1,028,850
+sram_diodes, flight             signoff   +0.358   0.0      +0.111   0        0        1,034,740
+sram_diodes, revision 2         signoff   +0.358   0.0      +0.111   0        0        1,034,740
 =============================== ========= ======== ======== ======== ======== ======== ===========
 
 The placement_buffer_chains runs used the first complete RTL (65,212
@@ -173,3 +179,8 @@ its sign-off rows sign-off's figures with ``--record``.
 core_reset_config lays all three configurations out again from synthesis
 after the repair of a configuration written during a core reset, with the
 same kinds of rows as control_repair.
+
+sram_diodes lays all three configurations out again from synthesis with a
+diode beside every SRAM input and every gate that an SRAM output drives,
+with the same kinds of rows, and judges each GDS with the project's
+antenna check.
