@@ -131,9 +131,13 @@ SIGNOFF_JOBS ?= 6
 # --release for the release run, --record to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci ci-function ci-layout ci-rev2 ci-antenna
+.PHONY: ci ci-function ci-layout ci-rev2 ci-antenna ci-units
 
-ci: ci-function ci-layout ci-rev2 ci-antenna
+ci: ci-function ci-layout ci-rev2 ci-antenna ci-units
+
+# every unit testbench, each failing bench named
+ci-units:
+	status=0; for bench in tests/unit/*/run.py; do python3 $$bench || { echo "unit bench failed: $$bench"; status=1; }; done; exit $$status
 
 # the GDS antenna check on three made-up layouts
 ci-antenna:

@@ -234,6 +234,10 @@ the bench with its own cell models and does not use it. The bench reads its
 case files by paths relative to the project's root, so it must be started
 there.
 
+Each unit testbench runs with ``python3 tests/unit/UNIT/run.py``, and
+``make ci-units``, part of ``make ci``, runs all of them and fails when any
+one does.
+
 Test plan
 ---------
 
