@@ -382,3 +382,38 @@ took 22 minutes and the second 10.
 
 No endpoint tied in these checks either, so the tie comparison has still
 not run inside a full check.
+
+SRAM diodes
+-----------
+
+``make handoff``, then ``make handoff-flight`` and ``make handoff-flight-b``
+wrote and checked the views of the three databases of run sram_diodes in
+its build folder, with the flow and constraints of commit 2f46b6f, beside
+and after its sign-offs. Each
+took 13 to 14 minutes.
+
+.. code-block:: text
+
+   base
+   func slow: worst slack max 0.0375, worst slack min 0.2061 (constraints)
+   func fast: worst slack max 2.8479, worst slack min 0.0500 (constraints)
+   mbist fast: worst slack max 2.6742, worst slack min 0.0500 (constraints)
+   mean table value 1.8004 / 1.1289 / 0.7519 at slow / typ / fast
+   handoff_check: all checks passed
+
+   flight (build/flight)
+   func slow: worst slack max 0.0603, worst slack min 0.2578 (constraints)
+   func fast: worst slack max 2.8454, worst slack min 0.0974 (constraints)
+   mbist fast: worst slack max 2.6759, worst slack min 0.0974 (constraints)
+   mean table value 1.8036 / 1.1299 / 0.7520 at slow / typ / fast
+   handoff_check: all checks passed
+
+   flight revision 2 (build/flight_b)
+   func slow: worst slack max 0.0605, worst slack min 0.2578 (constraints)
+   func fast: worst slack max 2.8442, worst slack min 0.0919 (constraints)
+   mbist fast: worst slack max 2.6759, worst slack min 0.0919 (constraints)
+   mean table value 1.8082 / 1.1325 / 0.7536 at slow / typ / fast
+   handoff_check: all checks passed
+
+No endpoint tied in these checks, so the tie comparison has still not run
+inside a full check.

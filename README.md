@@ -29,10 +29,12 @@ neither the router's check nor the sign-off antenna check shows. The
 project's GDS antenna check (`scripts/antenna_gds.py`) runs a copy of the
 kit's deck that counts a diode or driver only from the metal that joins
 it, beside the own checks of every database, and finds no violation on
-any of the three. The testbench and the bist_port unit bench now check
-every edge of the memory test exit, which an exit one cycle short passed
-before (Memory test exit in the Verification chapter). The RTL is
-unchanged since run core_reset_config.
+any of the three. A memory test exit one cycle short passed every test in
+CI. The testbench now holds the ports closed until the tenth edge after
+the exit and takes a template offered across it at exactly that edge, and
+the bist_port unit bench, which checks every exit edge, runs in CI with
+the other unit benches (Verification chapter). The RTL is unchanged since
+run core_reset_config.
 
 - Base, flight and flight revision 2 (run sram_diodes): built in the
   working checkout with an empty build folder, synthesis to the clock tree
@@ -46,7 +48,8 @@ unchanged since run core_reset_config.
   hold +0.216 ns at the fast corner on the base of run core_reset_config,
   with sign-off's parasitics; not measured again on these databases, where
   sign-off's slack and constrained checks pass.
-- Hand-off views: HANDOFF_LINE
+- Hand-off views of the three databases pass their check at every corner
+  (run handoff, section SRAM diodes).
 - Not yet done for these databases: a release run, in one make call at one
   commit from a clean checkout. Release 1.2 (commit 614fc80, run
   release_1_2) is the last release run; its databases precede the last
@@ -107,8 +110,8 @@ scripts (scan shift through every chain, four-state reset, hold share,
 clock tree, the spare check, the GDS antenna check, and for the ECOs the
 grid comparison) run on every database. The hand-off views are built by `make handoff`,
 `handoff-flight` and `handoff-flight-b`; on the three databases of run
-core_reset_config they pass their check at the slow, typical and fast
-corners (run handoff, section Core reset configuration). The review of the spare-cell plan
+sram_diodes they pass their check at the slow, typical and fast corners
+(run handoff, section SRAM diodes). The review of the spare-cell plan
 and revision 2 is in the design review (SP1 to SP9, RV1 to RV8).
 
 Open: no target and no sign-off item is pending, and signoff/pending is
