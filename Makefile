@@ -176,7 +176,7 @@ own-checks: finish
 	SPARE_START=$(OUT)/spares.odb CHECK_DB=$(OUT)/final.odb $(OPENROAD) scripts/spares.tcl
 
 # antenna ratios on the GDS, with the SRAMs' own metal and gates, which the
-# abstracts leave out; each database takes over half an hour
+# abstracts leave out; each database takes over ten minutes
 .PHONY: antenna-gds flight-antenna-gds flight-b-antenna-gds
 antenna-gds: finish
 	python3 scripts/antenna_gds.py $(OUT)/final.gds build/owncheck/base/antenna

@@ -233,8 +233,8 @@ on the pin's layer (``flow/diodes.tcl``). The route stage places them
 before global routing, and the repair round, the close stage and the
 flight ECO place one again wherever a repair has split such a net from its
 diode. A diode on the same net within 80 um of the pin counts, since the
-legalizer moves some of them up to 58 um where the rows beside the pins are
-full. The block's input
+legalizer moved some of them up to 58 um in run sram_diodes, where the
+rows beside the pins are full. The block's input
 ports get a diode beside their pins for the same reason, because the
 chip's wires into the block are not in its own check.
 

@@ -505,7 +505,7 @@ as the wafer has it while the layer is etched, and runs it on the GDS with
 the top cell ``fncc``. Any item in the report fails, as do a kit deck whose
 text no longer takes the three edits, a KLayout error or time-out, and a
 report without the five ``Ant.b`` rules of Metal1 to Metal5. One database
-takes over half an hour.
+took 12 to 15 minutes with four threads in run sram_diodes.
 
 ``tests/antenna/run.py`` (``make ci-antenna``, run in CI) draws three
 layouts with a 1 um2 gate whose contact meets a 250 um2 Metal1 strip. The
