@@ -182,9 +182,8 @@ the patched copy of flight revision 2, every unit testbench, the GDS
 antenna check on its three made-up layouts, and the flow through synthesis,
 floorplan, power grid, scan replacement, spare cells, global and detailed
 placement, with the port timing check, the floorplan check and the early
-sign-off of the placed database. It took 9 minutes on 15 cores on a clean
-clone of commit 6a0fd43 with an empty HOME, while the hand-off views of
-run core_reset_config were being written.
+sign-off of the placed database. It took 11 minutes on 15 cores on a clean
+clone of commit 25430ac with an empty HOME.
 
 | Command | What it does |
 |---|---|
